@@ -529,26 +529,20 @@ module psr_ref_tracker #(
   logic [7:0] available;
   logic [2:0] lowest;
   logic       lowest_found;
-  logic [7:0] lowest_mask;
+  logic       entry_usable;
   logic [2:0] front_id;
   logic       front_found;
-  logic [7:0] front_mask;
-  logic [7:0] entry_mask;
-  logic [2:0] second;
-  logic       second_found;
 
   // Offered and just taken
   always_comb begin
     offer_mask = '0;
     taken_mask = '0;
-    entry_mask = '0;
     if (offer_valid[0]) begin
       offer_mask[offer_id[0]] = 1'b1;
     end
     if (taken) begin
       taken_mask[taken_id] = 1'b1;
     end
-    entry_mask[offer_id[1]] = 1'b1;
   end
 
   assign available = is_free & ~offer_mask & ~taken_mask;
@@ -565,33 +559,14 @@ module psr_ref_tracker #(
     end
   end
 
-  always_comb begin
-    for (int v = 0; v < 8; v++) begin
-      lowest_mask[v] = available[v];
-      for (int u = 0; u < v; u++) begin
-        lowest_mask[v] = lowest_mask[v] & ~available[u];
-      end
-    end
-  end
+  // Entry 1 reloads without looking at the take, so after a take it can
+  // hold the number that moved to entry 0. It is used only while its
+  // number is still available.
+  assign entry_usable = offer_valid[1] & available[offer_id[1]];
+  assign front_id     = entry_usable ? offer_id[1] : lowest;
+  assign front_found  = entry_usable | lowest_found;
 
-  // Number entry 0 loads, and the lowest available number apart from it
-  assign front_id    = offer_valid[1] ? offer_id[1] : lowest;
-  assign front_found = offer_valid[1] | lowest_found;
-  assign front_mask  = offer_valid[1] ? entry_mask : lowest_mask;
-
-  always_comb begin
-    second       = '0;
-    second_found = 1'b0;
-    for (int v = 7; v >= 0; v--) begin
-      if (available[v] && !front_mask[v]) begin
-        second       = 3'(v);
-        second_found = 1'b1;
-      end
-    end
-  end
-
-  // cp_ver_alloc_ready drives only offer_move, the select of both entries,
-  // and the registered take.
+  // cp_ver_alloc_ready drives only the entry 0 load and the registered take.
   assign offer_take = cp_ver_alloc_ready & offer_valid[0];
   assign offer_move = offer_take | ~offer_valid[0];
 
@@ -599,16 +574,14 @@ module psr_ref_tracker #(
   assign cp_ver_alloc_valid = offer_valid[0];
   assign cp_ver_alloc_id    = offer_id[0];
 
-  // Entry 1 is reloaded every cycle with the lowest available number, which
-  // swaps its number for a lower one that has become FREE.
+  // Entry 1 follows the lowest available number, so a number that becomes
+  // FREE below it replaces it on the next edge.
   always_ff @(posedge clk) begin
     if (offer_move) begin
       offer_id[0] <= front_id;
-      offer_id[1] <= second;
-    end else begin
-      offer_id[1] <= lowest;
     end
-    taken_id <= offer_id[0];
+    offer_id[1] <= lowest;
+    taken_id    <= offer_id[0];
   end
 
   // Offer entries and take
@@ -619,10 +592,10 @@ module psr_ref_tracker #(
     end else begin
       if (!alloc_open) begin
         offer_valid <= '0;
-      end else if (offer_move) begin
-        offer_valid[0] <= front_found;
-        offer_valid[1] <= second_found;
       end else begin
+        if (offer_move) begin
+          offer_valid[0] <= front_found;
+        end
         offer_valid[1] <= lowest_found;
       end
       taken <= offer_take;
