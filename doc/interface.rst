@@ -167,9 +167,11 @@ number becomes FREE meanwhile. With ``cp_ver_alloc_ready`` held high the
 command processor can take one number per cycle, and every number taken is
 different from every other OPEN or RETIRED number. To sustain that rate the
 engine keeps the next number ready behind the offer. That number still
-reads FREE and is exchanged for a lower FREE number while it waits, so an
-offer is the lowest number that was FREE 2 cycles before it appeared. Only
-the number on ``cp_ver_alloc_id`` reads as offered in ``VERSION_STATE``.
+reads FREE and follows the lowest FREE number while it waits, so an offer
+is the lowest number that was FREE 2 cycles before it appeared. Only the
+number on ``cp_ver_alloc_id`` reads as offered in ``VERSION_STATE``, and
+only while ``cp_ver_alloc_valid`` is high. A taken number reads OPEN from
+the edge that takes it.
 
 The offer is withdrawn (valid falls without a transfer) only when a save
 or a restore starts. An offer taken on the edge at which a save starts
@@ -306,7 +308,8 @@ engine stays idle.
 During a restore every ready is low, the allocation offer is withdrawn and
 ``gd_desc`` stays empty until the last beat has been written. Saved version
 v (in ascending order of the live mask) takes the lowest FREE numbers in
-ascending order, and the table is readable in ``RENUMBER``. Each returns
+ascending order, and the table is readable in ``RENUMBER``. These numbers
+read FREE in ``VERSION_STATE`` until the restore ends. Each returns
 OPEN or RETIRED as the open mask says. Bits 2:0 of each descriptor are
 rewritten through the table. The restored descriptors then leave on
 ``gd_desc`` in image order.

@@ -1,7 +1,7 @@
 PSR Pin Order
 =============
 
-The PSR block is a 432 um by 108 um strip with its long side east-west. The
+The PSR block is a 423.36 um by 105.84 um strip with its long side east-west. The
 command processor lies to the north, the geometry distribution units lie to
 the south and the AXI4 slave lies to the east. Each neighbor connects to the
 pins below in the order given here, and ``flow/pin_order.tcl`` holds the same
@@ -19,7 +19,7 @@ tracks. Every pin is 0.3 um long, and its width is the layer's minimum width.
 
 Groups on two layers alternate between them pin by pin, starting with the
 first layer named. This is needed on the east edge only, where 1,250 AXI4
-pins exceed the 1,125 places that M4 alone offers at two tracks apart.
+pins exceed the 1,102 places that M4 alone offers at two tracks apart.
 
 2 North Edge
 ------------
@@ -31,16 +31,16 @@ pin is on M5.
 =========== ================================================================= ============= =====
 Group       Bit order                                                         x (um)        Pins
 =========== ================================================================= ============= =====
-cp_upd      valid, ready, version[0:2], index[0:8], data[0:63]                145.0 - 179.0 78
-cmdb_in     cmdb_in[0:127]                                                    181.0 - 213.0 128
-clk         clk                                                               216.0         1
-rst_n       rst_n                                                             218.0         1
-cp_ver      alloc_valid, alloc_ready, alloc_id[0:2], retire_valid,            316.0 - 326.0 10
+cp_upd      valid, ready, version[0:2], index[0:8], data[0:63]                143.0 - 175.0 78
+cmdb_in     cmdb_in[0:127]                                                    177.0 - 209.0 128
+clk         clk                                                               211.7         1
+rst_n       rst_n                                                             214.0         1
+cp_ver      alloc_valid, alloc_ready, alloc_id[0:2], retire_valid,            310.0 - 320.0 10
             retire_ready, retire_id[0:2]
-cp_desc     valid, ready, data[0:255]                                         331.0 - 371.0 258
-clk_csr     clk_csr                                                           380.0         1
-rst_csr_n   rst_csr_n                                                         381.0         1
-csr         req, we, addr[0:4], wdata[0:31], ack, rdata[0:31]                 383.0 - 412.0 72
+cp_desc     valid, ready, data[0:255]                                         325.0 - 365.0 258
+clk_csr     clk_csr                                                           374.0         1
+rst_csr_n   rst_csr_n                                                         375.0         1
+csr         req, we, addr[0:4], wdata[0:31], ack, rdata[0:31]                 377.0 - 406.0 72
 =========== ================================================================= ============= =====
 
 3 South Edge
@@ -54,13 +54,13 @@ the feedthrough runs straight across the middle third.
 =========== ================================================================= ============= =====
 Group       Bit order                                                         x (um)        Pins
 =========== ================================================================= ============= =====
-gd_rd0      req_valid, req_ready, req_version[0:2], req_index[0:8],           145.0 - 179.0 79
+gd_rd0      req_valid, req_ready, req_version[0:2], req_index[0:8],           143.0 - 175.0 79
             rsp_valid, rsp_data[0:63]
-cmdb_out    cmdb_out[0:127]                                                   181.0 - 213.0 128
-gd_rd1      req_valid, req_ready, req_version[0:2], req_index[0:8],           219.0 - 253.0 79
+cmdb_out    cmdb_out[0:127]                                                   177.0 - 209.0 128
+gd_rd1      req_valid, req_ready, req_version[0:2], req_index[0:8],           215.0 - 249.0 79
             rsp_valid, rsp_data[0:63]
-gd_rel      valid, ready, version[0:2]                                        320.0 - 326.0 5
-gd_desc     valid, ready, data[0:255]                                         331.0 - 371.0 258
+gd_rel      valid, ready, version[0:2]                                        314.0 - 320.0 5
+gd_desc     valid, ready, data[0:255]                                         325.0 - 365.0 258
 =========== ================================================================= ============= =====
 
 4 East Edge
@@ -83,7 +83,7 @@ axi_aw      awid[0:3], awaddr[0:39], awlen[0:7], awsize[0:2], awburst[0:1],   55
 axi_b       bid[0:3], bresp[0:1], bvalid, bready                              62.6 - 63.6   8
 axi_ar      arid[0:3], araddr[0:39], arlen[0:7], arsize[0:2], arburst[0:1],   64.2 - 71.2   71
             arlock, arcache[0:3], arprot[0:2], arqos[0:3], arvalid, arready
-axi_r       rid[0:3], rdata[0:511], rresp[0:1], rlast, rvalid, rready         72.0 - 107.0  521
+axi_r       rid[0:3], rdata[0:511], rresp[0:1], rlast, rvalid, rready         72.0 - 104.8  521
 =========== ================================================================= ============= =====
 
 All signal names on this edge carry the prefix ``m_axi_``.
@@ -99,7 +99,7 @@ to 14 shift on ``clk`` and chain 15 on ``clk_csr``. Every west pin is on M4.
 Group       Bit order                                                         y (um)        Pins
 =========== ================================================================= ============= =====
 test        test_mode, scan_en                                                6.0 - 9.0     2
-scan        scan_in[0], scan_out[0], scan_in[1], scan_out[1], ...,            12.0 - 102.0  32
+scan        scan_in[0], scan_out[0], scan_in[1], scan_out[1], ...,            12.0 - 100.0  32
             scan_in[15], scan_out[15]
 =========== ================================================================= ============= =====
 

@@ -170,7 +170,7 @@ The queue's interfaces to the other units are listed below.
 Signal                  Dir   Width  Function
 ======================  ====  =====  =====================================================
 desc_in_open            in    1      From u_seq: ``cp_desc_ready`` may rise
-desc_out_open           in    1      From u_seq: the output register may be loaded
+desc_out_open           in    1      From u_seq: reads may start and load the output register
 queue_clear_pulse       in    1      From u_seq: empty the queue (all slots invalid)
 desc_accepted_pulse     out   1      A descriptor transfer observed on ``cp_desc``
 desc_closed_pulse       out   1      ``cp_desc_valid`` seen while ``desc_in_open`` is low
@@ -181,7 +181,7 @@ deq_valid               out   1      A ``gd_desc`` transfer observed
 deq_slot                out   S      The slot whose descriptor was accepted
 deq_tag                 out   3      Its version
 desc_in_idle            out   1      The ``cp_desc`` edge buffer is empty
-desc_out_idle           out   1      The output register and its read pipeline are empty
+desc_out_idle           out   1      Registered: output register empty, no read or dequeue in flight
 desc_count              out   9      Valid slots
 qsave_valid             in    1      From u_seq: read descriptor words for one beat
 qsave_offset            in    9      Descriptor number from the oldest (0 is the oldest)
@@ -239,7 +239,7 @@ deq_tag
 open_mask               out   8      To u_store (combinational from registers)
 live_mask               out   8      OPEN versions and queued mask
 opened_mask             out   8      OPEN versions
-free_mask               out   8      FREE versions, offers excluded
+free_mask               out   8      FREE less the visible offer and the number just taken
 version_state           out   16     Two bits per version, encoded as ``VERSION_STATE``
 ref_counts              out   64     Eight bits per version
 tracker_idle            out   1      Offers withdrawn or taken, no retire or release
@@ -412,23 +412,26 @@ channel mouths of pair 7.
 5. Floorplan
 ============
 
-The first floorplan is a die of 432 x 108 um (400 rows of 0.27 um). The
-standard cells were estimated at 9,000 um2 and the macros take 12,359 um2,
-which gives 46% utilization. The die is fixed at RTL freeze from the
-measured cell area. The columns of the strip are listed below, west to
-east.
+The die was fixed at RTL freeze from the measured areas. The synthesized
+netlist with its scan flops holds 48,514 standard cells of 8,087 um2, and
+the macros take 12,359 um2, so 46% utilization needs a core of 44,450 um2.
+At 4:1 on the row and placement grids this gives a die of 423.36 x 105.84
+um (44,809 um2, 7,840 sites by 392 rows) and a core of 390 rows, one row
+inside the north and south edges, at 45.9%. The first plan's die of 432 x
+108 um rested on an estimate of 9,000 um2 of cells. The columns of the
+strip are listed below, west to east.
 
 ==============  ===============================================================
 x (um)          Contents
 ==============  ===============================================================
 0 to 4          West margin with scan pins
-4 to 327        8 bank pairs, pair k holding banks k and k+8
-328 to 374      Descriptor memories in two pairs, tracker above and below
-374 to 432      Sequencer, pack, unpack and AXI registers, full height
+4 to 323        8 bank pairs, pair k holding banks k and k+8
+324 to 370      Descriptor memories in two pairs, tracker above and below
+370 to 423.36   Sequencer, pack, unpack and AXI registers, full height
 ==============  ===============================================================
 
 The macro row runs from y = 32.40 to 74.40 um, between a south band of
-32.4 um and a north band of 33.6 um. Its origin is a multiple of 2.16 um,
+32.4 um and a north band of 31.4 um. Its origin is a multiple of 2.16 um,
 the least common multiple of the row height (0.27 um) and the M4 pitch
 (0.048 um), so the macros lie on the row grid and their M4 pins on M4
 tracks. The banks of a pair face each other (bank k in ``MY``, bank k+8 in

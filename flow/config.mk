@@ -78,13 +78,14 @@ export POST_SYNTH_TCL = $(PSR_ROOT)/flow/synth.tcl
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# 432 x 108 um strip. The core stops one row short of the north and south
+# 423.36 x 105.84 um strip (7,840 sites by 392 rows), sized at RTL freeze
+# for 46% utilization of the core at 4:1 (doc/plan.rst, section 5). The core stops one row short of the north and south
 # edges, because the outermost rails would sit half outside the die and
 # pdngen drops their vias (PDN-0195), which leaves that row's VSS open. It
 # stops two sites short of the east and west edges, because pdngen makes a
 # supply pin wherever a grid shape reaches the die edge.
-export DIE_AREA  = 0     0    432     108
-export CORE_AREA = 0.108 0.27 431.892 107.73
+export DIE_AREA  = 0     0    423.36  105.84
+export CORE_AREA = 0.108 0.27 423.252 105.57
 
 export FASTROUTE_TCL = $(PSR_ROOT)/flow/fastroute.tcl
 export FOOTPRINT_TCL = $(PSR_ROOT)/flow/pins.tcl

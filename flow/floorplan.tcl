@@ -11,9 +11,9 @@ set row_y      32.40
 set channel    6.0
 set site_width 0.054
 
-# Bank pairs fill x = 4 to 327, descriptor SRAM pairs x = 328 to 374
-set bank_span {4.0 327.0}
-set rf_span   {328.0 374.0}
+# Bank pairs fill x = 4 to 323, descriptor SRAM pairs x = 324 to 370
+set bank_span {4.0 323.0}
+set rf_span   {324.0 370.0}
 
 proc psr_snap {value step} {
   return [expr {round($value / $step) * $step}]

@@ -23,15 +23,25 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 
 # M7 at 10.8 um must put a whole VDD and VSS pair over every SRAM, or the
 # SRAM's M6 straps float; the narrowest is 8.36 um wide, so the offset is
-# searched along the M7 track pitch, starting 2 um inside the core edge
+# searched along the M7 track pitch, starting 2 um inside the core edge.
+# An M7 pair must also stay clear of the bands' M5 pairs (every 5.4 um from
+# 0.3 um), because the single M5 to M8 via stack cannot pass an M7 strap of
+# the other net, and pdngen then fails on the unconnected M5 (PDN-0179).
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set m7_pitch   10.8
 set m7_pair    [expr {2 * 0.544 + 0.160}]
+set m5_span    {0.14 0.712}
 set m7_offset  ""
 for {set step 0} {$step * 0.064 < $m7_pitch && $m7_offset eq ""} {incr step} {
   set candidate [expr {2.0 + $step * 0.064}]
   set fits 1
+  set m7_low  [expr {fmod($candidate - 0.272, 5.4)}]
+  set m7_high [expr {$m7_low + $m7_pair + 0.272}]
+  foreach shift {0.0 5.4} {
+    lassign $m5_span m5_low m5_high
+    if {$m7_low < $m5_high + $shift && $m7_high > $m5_low + $shift} { set fits 0 }
+  }
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set low  [expr {double([[$inst getBBox] xMin] - [[$block getCoreArea] xMin]) / $dbu}]

@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
 # The first plan's strip; at RTL freeze the die is rebuilt for 46% starting
 # utilization, and placement may add two points of taps and repair
 set die_size [list [psr_um [$die dx]] [psr_um [$die dy]]]
-psr_item outline [expr {$die_size eq {432.0 108.0}}] "die [join $die_size { x }] um"
+psr_item outline [expr {$die_size eq {423.36 105.84}}] "die [join $die_size { x }] um"
 
 set cell_area 0.0
 foreach inst [$block getInsts] {
