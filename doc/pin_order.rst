@@ -69,21 +69,21 @@ gd_desc     valid, ready, data[0:255]                                         32
 The east edge carries the AXI4 master alone. The write data leaves in the
 southern half, next to the band that carries the save lanes, and the read
 data enters in the northern half, next to the band that carries the restore
-lanes. ``m_axi_wready`` sits at the middle of the edge because it reaches
+lanes. ``m_axi_wready`` sits near the middle of the edge because it reaches
 about 580 flops. Every group but ``m_axi_wready`` alternates between M4 and
 M6.
 
 =========== ================================================================= ============= =====
 Group       Bit order                                                         y (um)        Pins
 =========== ================================================================= ============= =====
-axi_w       wdata[0:511], wstrb[0:63], wlast, wvalid                          1.0 - 52.0    578
-axi_wready  wready (M4)                                                       54.0          1
-axi_aw      awid[0:3], awaddr[0:39], awlen[0:7], awsize[0:2], awburst[0:1],   55.0 - 62.0   71
+axi_w       wdata[0:511], wstrb[0:63], wlast, wvalid                          1.0 - 48.0    578
+axi_wready  wready (M4)                                                       49.0          1
+axi_aw      awid[0:3], awaddr[0:39], awlen[0:7], awsize[0:2], awburst[0:1],   50.0 - 56.0   71
             awlock, awcache[0:3], awprot[0:2], awqos[0:3], awvalid, awready
-axi_b       bid[0:3], bresp[0:1], bvalid, bready                              62.6 - 63.6   8
-axi_ar      arid[0:3], araddr[0:39], arlen[0:7], arsize[0:2], arburst[0:1],   64.2 - 71.2   71
+axi_b       bid[0:3], bresp[0:1], bvalid, bready                              56.6 - 57.6   8
+axi_ar      arid[0:3], araddr[0:39], arlen[0:7], arsize[0:2], arburst[0:1],   58.2 - 64.2   71
             arlock, arcache[0:3], arprot[0:2], arqos[0:3], arvalid, arready
-axi_r       rid[0:3], rdata[0:511], rresp[0:1], rlast, rvalid, rready         72.0 - 104.8  521
+axi_r       rid[0:3], rdata[0:511], rresp[0:1], rlast, rvalid, rready         65.0 - 104.8  521
 =========== ================================================================= ============= =====
 
 All signal names on this edge carry the prefix ``m_axi_``.

@@ -28,12 +28,12 @@ set psr_pin_order {
     {gd_desc   325.0 365.0 M5    {gd_desc_valid gd_desc_ready gd_desc_data[0:255]}}
   }
   east {
-    {axi_w     1.0   52.0  {M4 M6} {m_axi_wdata[0:511] m_axi_wstrb[0:63] m_axi_wlast m_axi_wvalid}}
-    {axi_wready 54.0 54.0  M4    {m_axi_wready}}
-    {axi_aw    55.0  62.0  {M4 M6} {m_axi_awid[0:3] m_axi_awaddr[0:39] m_axi_awlen[0:7] m_axi_awsize[0:2] m_axi_awburst[0:1] m_axi_awlock m_axi_awcache[0:3] m_axi_awprot[0:2] m_axi_awqos[0:3] m_axi_awvalid m_axi_awready}}
-    {axi_b     62.6  63.6  {M4 M6} {m_axi_bid[0:3] m_axi_bresp[0:1] m_axi_bvalid m_axi_bready}}
-    {axi_ar    64.2  71.2  {M4 M6} {m_axi_arid[0:3] m_axi_araddr[0:39] m_axi_arlen[0:7] m_axi_arsize[0:2] m_axi_arburst[0:1] m_axi_arlock m_axi_arcache[0:3] m_axi_arprot[0:2] m_axi_arqos[0:3] m_axi_arvalid m_axi_arready}}
-    {axi_r     72.0  104.8 {M4 M6} {m_axi_rid[0:3] m_axi_rdata[0:511] m_axi_rresp[0:1] m_axi_rlast m_axi_rvalid m_axi_rready}}
+    {axi_w     1.0   48.0  {M4 M6} {m_axi_wdata[0:511] m_axi_wstrb[0:63] m_axi_wlast m_axi_wvalid}}
+    {axi_wready 49.0 49.0  M4    {m_axi_wready}}
+    {axi_aw    50.0  56.0  {M4 M6} {m_axi_awid[0:3] m_axi_awaddr[0:39] m_axi_awlen[0:7] m_axi_awsize[0:2] m_axi_awburst[0:1] m_axi_awlock m_axi_awcache[0:3] m_axi_awprot[0:2] m_axi_awqos[0:3] m_axi_awvalid m_axi_awready}}
+    {axi_b     56.6  57.6  {M4 M6} {m_axi_bid[0:3] m_axi_bresp[0:1] m_axi_bvalid m_axi_bready}}
+    {axi_ar    58.2  64.2  {M4 M6} {m_axi_arid[0:3] m_axi_araddr[0:39] m_axi_arlen[0:7] m_axi_arsize[0:2] m_axi_arburst[0:1] m_axi_arlock m_axi_arcache[0:3] m_axi_arprot[0:2] m_axi_arqos[0:3] m_axi_arvalid m_axi_arready}}
+    {axi_r     65.0  104.8 {M4 M6} {m_axi_rid[0:3] m_axi_rdata[0:511] m_axi_rresp[0:1] m_axi_rlast m_axi_rvalid m_axi_rready}}
   }
   west {
     {test      6.0   9.0   M4    {test_mode scan_en}}

@@ -430,3 +430,43 @@ sources.VSS = [
   ["M9", 392.908, 83.920],
   ["M9", 392.908, 85.920],
 ]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr.xack", "u_csr_bridge.xreq"]
+reason = "register port handshake, request and acknowledge each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr_bridge.xaddr", "u_csr_bridge.xwdata", "u_csr_bridge.xwe"]
+reason = "held while the request is up and sampled only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.xrdata"]
+to     = ["u_csr_bridge.csr_rdata"]
+reason = "held while the acknowledge is up and captured only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_core.u_sync.stage1_q"]
+modes  = ["func"]
+reason = "core reset pin into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_csr_n"]
+to     = ["u_rst_csr.u_sync.stage1_q"]
+modes  = ["func"]
+reason = "register port reset pin into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "rst_csr_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, and the tester holds the reset pins static while it shifts"
