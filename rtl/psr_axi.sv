@@ -205,7 +205,8 @@ module psr_axi (
   // leaves about 384 ps to fan out to its 515 flops.
   logic         w_head_valid_q;
   logic         w_spare_valid_q;
-  logic [512:0] w_head_q;
+  logic         w_head_last_q;
+  logic [511:0] w_head_q;
   logic [512:0] w_spare_q;
   logic         w_load;
   logic         w_spare_clk;
@@ -227,7 +228,17 @@ module psr_axi (
 
   always_ff @(posedge clk) begin
     if (w_load) begin
-      w_head_q <= w_spare_valid_q ? w_spare_q : {w_last, w_data};
+      w_head_q <= w_spare_valid_q ? w_spare_q[511:0] : w_data;
+    end
+  end
+
+  // The W buffer entries are written only by a save, so WLAST is loaded
+  // only with a beat and reset, to keep it known before the first save.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      w_head_last_q <= 1'b0;
+    end else if (w_load) begin
+      w_head_last_q <= w_spare_valid_q ? w_spare_q[512] : w_push & w_last;
     end
   end
 
@@ -243,8 +254,8 @@ module psr_axi (
   end
 
   assign m_axi_wvalid = w_head_valid_q;
-  assign m_axi_wdata  = w_head_q[511:0];
-  assign m_axi_wlast  = w_head_q[512];
+  assign m_axi_wdata  = w_head_q;
+  assign m_axi_wlast  = w_head_last_q;
 
   // --------------------------------------------------------------------------
   // B input register
