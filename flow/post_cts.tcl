@@ -154,12 +154,186 @@ proc psr_report_spread {title table} {
 }
 
 # ----------------------------------------------------------------------------
+# Wide leaves split
+# ----------------------------------------------------------------------------
+
+# The builder gives a small gated net no leaf clusters and stops its tree
+# at 15 sinks a leaf, however far apart they are. One leaf of u_seq's gated
+# clock had 11 registers over 73 um on a BUFx12 and 126 ps of slew at TT.
+# A leaf wider than leaf_span is cut along x into groups, and each further
+# group gets a copy of the leaf buffer on the same input net, so every
+# register keeps its number of stages. Dummy loads go with their group.
+set leaf_span 30.0
+set split 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]] && ![string match clkload* [$inst getName]]} {
+      set loads {}
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm]
+  }
+  if {[llength $loads] < 2} continue
+
+  set groups {}
+  set group  {}
+  foreach load [lsort -real -index 0 $loads] {
+    if {[llength $group] && [lindex $load 0] - [lindex $group 0 0] > $leaf_span} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+  }
+  lappend groups $group
+  if {[llength $groups] < 2} continue
+
+  set leaf   [$driver getInst]
+  set input  [[psr_input $leaf] getNet]
+  set master [$leaf getMaster]
+  set first 1
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    if {$first} {
+      $leaf setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      set first 0
+      continue
+    }
+    set name  psr_clock_leaf_[incr split]
+    set copy  [odb::dbInst_create $block $master $name]
+    set leg   [odb::dbNet_create $block ${name}_net]
+    $leg setSigType CLOCK
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isInputSignal]}  { $iterm connect $input }
+      if {[$iterm isOutputSignal]} { $iterm connect $leg }
+    }
+    foreach load $group {
+      [lindex $load 2] disconnect
+      [lindex $load 2] connect $leg
+    }
+  }
+}
+estimate_parasitics -placement
+puts "post_cts: $split leaf buffers added to split wide leaves"
+
+# ----------------------------------------------------------------------------
+# Repeaters to the clock gates
+# ----------------------------------------------------------------------------
+
+# The wire from a gate driver on the spine to its gate runs up to 130 um,
+# which left 85 ps of slew at the gate's clock pin on one BUFx6f. Repeaters
+# split it into legs of at most 40 um along the spine and then down the
+# gate's column. A repeater that would fall on the macro row stands at its
+# nearer edge instead, so the leg across the row is the longest.
+set repeater_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set repeater_leg    40.0
+set ::psr_repeater_serial 0
+
+set macro_south 1e9
+set macro_north 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro_south [expr {min($macro_south, [[$inst getBBox] yMin] / double($dbu))}]
+  set macro_north [expr {max($macro_north, [[$inst getBBox] yMax] / double($dbu))}]
+}
+
+# A buffer after the driver of net, which takes over all of net's loads
+proc psr_buffer_after {net master name x y} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set loads  [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]}  { $iterm connect $net }
+    if {[$iterm isOutputSignal]} { $iterm connect $output }
+  }
+  return $buffer
+}
+
+proc psr_remove_repeaters {driver} {
+  set net [psr_output_net $driver]
+  while 1 {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1 || ![string match psr_clock_gate_repeater_* [[[lindex $loads 0] getInst] getName]]} break
+    set repeater [[lindex $loads 0] getInst]
+    set output   [psr_output_net $repeater]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $output
+  }
+}
+
+proc psr_repeat_gate {driver master leg south north} {
+  psr_remove_repeaters $driver
+  set net   [psr_output_net $driver]
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] != 1} {
+    error "post_cts: [$driver getName] drives [llength $loads] pins, not one clock gate"
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[lindex $loads 0] getAvgXY] found gate_x gate_y
+  lassign [[psr_input $driver] getAvgXY] found driver_x driver_y
+  foreach name {gate_x gate_y driver_x driver_y} { set $name [expr {[set $name] / double($dbu)}] }
+
+  set across [expr {abs($gate_x - $driver_x)}]
+  set down   [expr {abs($gate_y - $driver_y)}]
+  set count  [expr {int(ceil(($across + $down) / $leg)) - 1}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {($across + $down) * $index / ($count + 1)}]
+    if {$along <= $across} {
+      set x [expr {$driver_x + ($gate_x > $driver_x ? $along : -$along)}]
+      set y $driver_y
+    } else {
+      set x $gate_x
+      set y [expr {$driver_y + ($gate_y > $driver_y ? 1 : -1) * ($along - $across)}]
+    }
+    if {$y > $south && $y < $north} {
+      set y [expr {$y - $south < $north - $y ? $south - 1.0 : $north + 1.0}]
+    }
+    set repeater [psr_buffer_after $net $master psr_clock_gate_repeater_[incr ::psr_repeater_serial] $x $y]
+    set net [psr_output_net $repeater]
+  }
+  return $count
+}
+
+set repeaters 0
+foreach inst [$block getInsts] {
+  if {[string match psr_clock_gate_driver_* [$inst getName]]} {
+    incr repeaters [psr_repeat_gate $inst $repeater_master $repeater_leg $macro_south $macro_north]
+  }
+}
+estimate_parasitics -placement
+puts "post_cts: $repeaters repeaters to the clock gates"
+
+# ----------------------------------------------------------------------------
 # Late clock gates up the trunk
 # ----------------------------------------------------------------------------
 
 # Ribs stay on their taps and set the reference. A gate driver whose
 # registers arrive later than the latest rib by more than the tolerance
-# moves to the parent of its trunk net and stands beside that net's driver.
+# moves to the parent of its trunk net, stands beside that net's driver and
+# gets its repeaters again.
 set tolerance 10.0
 
 for {set pass 0} {$pass < 4} {incr pass} {
@@ -183,6 +357,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     $input disconnect
     $input connect $parent
     $inst setLocation {*}[[$driver getInst] getLocation]
+    psr_repeat_gate $inst $repeater_master $repeater_leg $macro_south $macro_north
     incr moved
   }
   puts [format "post_cts: move pass %d, latest rib %.1f ps, %d gate drivers moved up" $pass $reference $moved]
@@ -199,7 +374,17 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # while cell delay does, so a single corner would leave the other apart.
 # Later rounds correct the count towards the same targets with pad delays
 # measured in the round before.
+#
+# The ribs of input port registers aim at input_lead ahead of the
+# register-weighted mean of the other branches, which the reference
+# register of the port budgets follows, to save hold buffers at FF. A plain
+# rib gains less delay from FF to SS than a gated branch, so a rib that
+# leads at FF leads further at SS. Its SS arrival is held within
+# input_bound of the mean, because without the bound the AXI read data
+# registers lay 28 ps early at SS against the 30 ps allowed.
 set pad_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set input_lead  15.0
+set input_bound 20.0
 set pad_slow   20.0
 set pad_fast   12.0
 set ::psr_pad_serial 0
@@ -236,7 +421,13 @@ for {set round 0} {$round < 3} {incr round} {
   set table [psr_measure_branches [psr_branches $trunk_nets]]
   psr_report_spread "pad round $round" $table
   if {$round == 0} {
-    lassign [psr_spread $table] slow_min slow_target fast_min fast_target
+    set slow_target 0.0
+    set fast_target 0.0
+    dict for {inst entry} $table {
+      set lead [expr {[string match *_input [$inst getName]] ? $input_lead : 0.0}]
+      set slow_target [expr {max($slow_target, [lindex $entry 0] + $lead)}]
+      set fast_target [expr {max($fast_target, [lindex $entry 1] + $lead)}]
+    }
   }
 
   # Pad delays from the branches padded in the round before
@@ -257,16 +448,41 @@ for {set round 0} {$round < 3} {incr round} {
     }
   }
 
+  # Register-weighted means of the other branches, which the input ribs
+  # follow from the second round on
+  set weight 0
+  set slow_mean 0.0
+  set fast_mean 0.0
+  dict for {inst entry} $table {
+    if {[string match *_input [$inst getName]]} continue
+    lassign $entry slow fast count
+    set slow_mean [expr {$slow_mean + $slow * $count}]
+    set fast_mean [expr {$fast_mean + $fast * $count}]
+    incr weight $count
+  }
+  set slow_mean [expr {$slow_mean / $weight}]
+  set fast_mean [expr {$fast_mean / $weight}]
+
   set padded  {}
   set changes 0
   dict for {inst entry} $table {
     lassign $entry slow fast
+    set slow_goal $slow_target
+    set fast_goal $fast_target
+    if {[string match *_input [$inst getName]]} {
+      set slow_goal [expr {($round ? $slow_mean : $slow_target) - $input_lead}]
+      set fast_goal [expr {($round ? $fast_mean : $fast_target) - $input_lead}]
+    }
     set present [llength [psr_pads $inst]]
     dict set padded $inst [dict create count $present slow $slow fast $fast]
     set best     0
     set best_err 1e9
     for {set change [expr {-$present}]} {$change <= 20} {incr change} {
-      set error [expr {max(abs($slow + $change * $pad_slow - $slow_target), abs($fast + $change * $pad_fast - $fast_target))}]
+      set error [expr {max(abs($slow + $change * $pad_slow - $slow_goal), abs($fast + $change * $pad_fast - $fast_goal))}]
+      if {[string match *_input [$inst getName]] && $round} {
+        set error [expr {abs($slow + $change * $pad_slow - $slow_mean) > $input_bound ? 1e6 + $error : \
+                           abs($fast + $change * $pad_fast - $fast_goal)}]
+      }
       if {$error < $best_err - 0.5} {
         set best     $change
         set best_err $error
@@ -280,8 +496,8 @@ for {set round 0} {$round < 3} {incr round} {
     }
     incr changes [expr {abs($best)}]
   }
-  puts [format "post_cts: pad round %d, pads of %.1f and %.1f ps, %d pads added or removed" \
-    $round $pad_slow $pad_fast $changes]
+  puts [format "post_cts: pad round %d, pads of %.1f and %.1f ps, %d pads added or removed, register means %.1f and %.1f ps" \
+    $round $pad_slow $pad_fast $changes $slow_mean $fast_mean]
   if {!$changes} break
   estimate_parasitics -placement
 }
@@ -299,9 +515,10 @@ dict for {inst entry} $table {
 # SRAM clocks
 # ----------------------------------------------------------------------------
 
-# Clock pins within 8 um of each other (the two banks of a pair, the two
+# Two clock pins within 8 um of each other (the two banks of a pair, the two
 # clocks of a descriptor SRAM) share one buffer, placed in the first row
-# above the pins and fed from the spine tap of their column.
+# above the pins and fed from the spine tap of their column. The four pins
+# of two descriptor SRAMs on one BUFx24 read 78 ps of slew at TT.
 set pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -321,7 +538,7 @@ foreach iterm $pins {
   set placed 0
   for {set index 0} {$index < [llength $groups]} {incr index} {
     lassign [lindex $groups $index] group_x group_y members
-    if {abs($group_x - $x) + abs($group_y - $y) <= $share_distance} {
+    if {[llength $members] < 2 && abs($group_x - $x) + abs($group_y - $y) <= $share_distance} {
       lset groups $index 2 [concat $members [list $iterm]]
       set placed 1
       break

@@ -112,6 +112,42 @@ set ::psr_spine_taps $level_nets
 set tap_pitch [expr {$width / [llength $::psr_spine_taps]}]
 
 # ----------------------------------------------------------------------------
+# Input port registers
+# ----------------------------------------------------------------------------
+
+# Registers that capture a core input port within a few cells of the pin.
+# Their input delay counts from the mean arrival, so every picosecond that
+# they are clocked after the reference register is paid for in hold
+# buffers, and at the AXI read data 2,115 of them crowded the north-east
+# corner into global-route overflow. They get ribs of their own, which
+# post_cts.tcl balances ahead of the rest.
+set input_registers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  if {[regexp {^(clk|clk_csr|rst_n|rst_csr_n|scan_|test_mode|csr_)} [$bterm getName]]} continue
+  set nets [list [$bterm getNet]]
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(DFF|SDF)} $master]} {
+          dict set input_registers [$inst getName] 1
+        } elseif {![[$inst getMaster] isBlock] && ![string match ICG* $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+}
+puts "pre_cts: [dict size $input_registers] registers capture core inputs"
+
+# ----------------------------------------------------------------------------
 # Ribs and clock gates
 # ----------------------------------------------------------------------------
 
@@ -140,7 +176,9 @@ foreach iterm $sinks {
     $iterm connect $driver
     lappend gates $inst
   } else {
-    lappend rib_sinks($column,[expr {$y > $middle ? "north" : "south"}]) $iterm
+    set band [expr {$y > $middle ? "north" : "south"}]
+    if {[dict exists $input_registers [$inst getName]]} { append band _input }
+    lappend rib_sinks($column,$band) $iterm
   }
 }
 
@@ -148,7 +186,7 @@ set ::psr_rib_nets {}
 for {set column 0} {$column < [llength $::psr_spine_taps]} {incr column} {
   set tap   [lindex $::psr_spine_taps $column]
   set tap_x [expr {$die_west + $tap_pitch * ($column + 0.5)}]
-  foreach band {north south} {
+  foreach band {north south north_input south_input} {
     if {![info exists rib_sinks($column,$band)]} continue
     set rib [psr_clock_buffer $branch_master psr_clock_rib_${column}_$band $tap_x $spine_y $tap]
     foreach iterm $rib_sinks($column,$band) {
