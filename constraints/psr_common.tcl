@@ -16,7 +16,11 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# write_timing_model counts the driving cell into every arc, so the views
+# are written with psr_no_driving_cell set to leave it out
+if {![info exists ::psr_no_driving_cell] || !$::psr_no_driving_cell} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # ----------------------------------------------------------------------------
