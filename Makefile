@@ -17,7 +17,10 @@ help:
 	@echo "make early     SDC and taps on the placed database"
 	@echo "make model     protocol models (rumur, outside CI)"
 	@echo "make place     flow through detailed placement"
-	@echo "make signoff   full rebuild and sign-off"
+	@echo "make final     flow through fill and GDS"
+	@echo "make views     hand-off views of the final layout"
+	@echo "make checks    the project's own checks against signoff/pending"
+	@echo "make signoff   full rebuild, sign-off and the own checks"
 
 # ----------------------------------------------------------------------------
 # Function
@@ -44,6 +47,27 @@ include model/model.mk
 
 include flow/flow.mk
 
+include flow/views.mk
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+include scripts/scan.mk
+include scripts/checks_design.mk
+include scripts/checks_timing.mk
+
+.PHONY: checks power-sources
+
+checks:
+	scripts/own_checks.sh
+
+# Feed points for signoff/psr.toml, from the floorplan's grid
+power-sources:
+	PSR_POWER_ODB=build/flow/results/asap7/psr/base/2_floorplan.odb PSR_POWER_OUT=build/power_sources.toml \
+	  openroad -no_init -exit scripts/power_sources.tcl
+	@echo "power-sources: build/power_sources.toml"
+
 # ----------------------------------------------------------------------------
 # CI and sign-off
 # ----------------------------------------------------------------------------
@@ -54,6 +78,19 @@ early:
 
 ci: test flow-ci
 	$(MAKE) --no-print-directory early
+
+# The whole rebuild to GDS, the views, the sign-off run and the own checks.
+# Both verdicts are printed before the exit status is decided.
+SIGNOFF_OUT   ?= build/signoff/psr
+SIGNOFF_FLAGS ?=
+
+signoff:
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory views
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	scripts/own_checks.sh || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
