@@ -12,13 +12,9 @@ PSR_RESULTS = $(PSR_WORK)/results/asap7/psr/$(PSR_VARIANT)
 PSR_LOGS    = $(PSR_WORK)/logs/asap7/psr/$(PSR_VARIANT)
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command
-# line. DFFHQx4 is added because it has no scan twin. The platform's *xp*
-# is written out by drive strength so that the HB delay cells stay free for
-# hold repair: with buffers alone the AXI read-data inputs took 2,115 hold
-# buffers in the north-east corner and overflowed global routing.
-PSR_DONT_USE = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
-               AOI31xp67_ASAP7* INVxp67_ASAP7* OAI31xp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* \
-               SDF* ICG* DFFHQx4_ASAP7_75t_*
+# line; DFFHQx4 is added because it has no scan twin. The HB delay cells
+# stay barred here and are freed for hold repair alone in post_cts.tcl.
+PSR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 PSR_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(PSR_ROOT)/flow/config.mk \

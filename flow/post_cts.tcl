@@ -663,6 +663,16 @@ foreach buffer $sram_buffers {
 # Constraints against the built tree
 # ----------------------------------------------------------------------------
 
+# test_mode is held by case analysis in the flow's SDC, so repair_design
+# never saw its wire, and one BUFx2 drove it 380 um east at 1.2 ns of slew.
+# With the case lifted it is repaired like any other net, with 20% of slew
+# and load margin, because routing added up to 70 ps over the 320 ps limit
+# at SS on nets that placement had left just inside it.
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -675,7 +685,15 @@ source $::env(PSR_SDC_FUNC)
 # Repair
 # ----------------------------------------------------------------------------
 
-repair_timing_helper
+# The HB delay cells serve hold repair only. Freed for every stage, they
+# became port buffers in placement (HB3xp67 at 118 ps on cp_upd_valid).
+# With buffers alone the AXI read inputs took 2,115 hold buffers in the
+# north-east corner and overflowed global routing.
+repair_timing_helper -setup
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
