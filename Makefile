@@ -18,6 +18,7 @@ help:
 	@echo "make model     protocol models (rumur, outside CI)"
 	@echo "make place     flow through detailed placement"
 	@echo "make final     flow through fill and GDS"
+	@echo "make eco       repair on the routed block, then fill and GDS again"
 	@echo "make views     hand-off views of the final layout"
 	@echo "make checks    the project's own checks against signoff/pending"
 	@echo "make signoff   full rebuild, sign-off and the own checks"
@@ -79,13 +80,15 @@ early:
 ci: test flow-ci
 	$(MAKE) --no-print-directory early
 
-# The whole rebuild to GDS, the views, the sign-off run and the own checks.
+# The whole rebuild to GDS, the ECO, the views, the sign-off run and the
+# own checks.
 # Both verdicts are printed before the exit status is decided.
 SIGNOFF_OUT   ?= build/signoff/psr
 SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \

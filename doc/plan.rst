@@ -454,10 +454,14 @@ north band.
 sits at the middle of the north edge. The tree runs as a spine along the
 strip over the macro row on M6 and M7 with a non-default rule, with ribs
 into both bands. The SRAM clock pins are taken off the macro tree and hung
-on the register tree. Port registers are never behind a clock gate and
-must arrive within 30 ps of the mean at SS and FF. Wide internal registers
-are gated with ``psr_clock_gate`` (an ICG cell with its test enable on
-``scan_en``).
+on the register tree. Port registers are never behind a clock gate and must
+arrive within 30 ps of the mean at SS and FF. Registers that capture a core
+input within four cells get ribs of their own, which are landed 15 ps ahead
+of the mean, because the input delays count from the mean and every
+picosecond of lateness costs hold buffers at the pins. Hold repair may use
+the HB delay cells, which the flow bars everywhere else. Wide internal
+registers are gated with ``psr_clock_gate`` (an ICG cell with its test
+enable on ``scan_en``).
 
 6.2 Resets
 ----------
@@ -473,7 +477,10 @@ minimum lengths are given in the Interface Specification, section 7.
 Full scan uses ``SDFHx*`` flops, which have only QN, so chains invert.
 There are 15 chains in ``clk`` and one in ``clk_csr``, none crossing a
 domain and none ending on a synchronizer's first stage. Scan flops are
-swapped in after synthesis and stitched by location in the flow.
+swapped in after synthesis and stitched by location in the flow, in
+bands of equal count that run east and back west. Each 20 um window of a
+band is walked once for every clock net in it, because a hop between two
+clock nets needs hold buffers far more often than a hop within one.
 ``test_mode`` bypasses both reset synchronizers.
 
 6.4 Constraints

@@ -146,5 +146,37 @@ The weaknesses below are known.
 * No register port reset is applied during a restore.
 * The count of descriptors leaving after a save starts begins at the
   register acknowledge, so it is a lower bound.
-* No gate-level simulation has been run, because no routed netlist exists
-  yet.
+* The inputs reach the design 50 ps after the bench drives them, so that
+  the bench also serves the routed netlist, whose zero-delay clock tree
+  lets its registers see an edge later than the bench does. Without the
+  delay the gate simulation of an earlier layout failed every run at cycle
+  1 on ``cmdb_out``.
+* WLAST was unknown after reset until the first save, because the W
+  output register took it from W buffer entries that only a save writes.
+  The bench did not see it, since it reads WLAST only with WVALID. The
+  four-state check below found it, and the register now has a reset.
+
+7. Own checks
+=============
+
+Two checks of the project's own cover what the bench and sign-off do not.
+Both are run by ``make checks`` and are listed below.
+
+=====================  =============================================================
+Check                  What it shows
+=====================  =============================================================
+``make check-xprop``   A four-state Icarus simulation of the RTL with the macro
+                       models. Both resets are held for 4 cycles of their own clock
+                       with every other input idle, then each is applied alone.
+                       Every control output (34) must be known in every cycle after
+                       release. ``check-xprop-bad`` removes the AW valid's reset
+                       and fails.
+``make scan-sim``      A shift of a random pattern through all 16 chains of the
+                       final netlist in Icarus with the kit's cell models, each
+                       chain's length and inversion taken from the stitcher's chain
+                       file. ``scan-sim-bad`` moves one SI to another chain and
+                       fails.
+=====================  =============================================================
+
+The scan simulation covers shift only, with zero delays, and no capture
+cycle. No ATPG has been run.

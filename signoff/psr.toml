@@ -3,8 +3,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/psr/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/psr/base/6_final.odb"
-gds   = "build/flow/results/asap7/psr/base/6_final.gds"
+odb   = "build/flow/results/asap7/psr/eco/6_final.odb"
+gds   = "build/flow/results/asap7/psr/eco/6_final.gds"
 
 [[macro]]
 name  = "fakeram_256x64"
@@ -465,8 +465,25 @@ to     = ["u_rst_csr.u_sync.stage1_q"]
 modes  = ["func"]
 reason = "register port reset pin into its two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "rst_csr_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses both reset synchronizers, and the tester holds the reset pins static while it shifts"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_awid", "m_axi_awsize", "m_axi_awburst", "m_axi_awlock", "m_axi_awcache", "m_axi_awprot", "m_axi_awqos",
+          "m_axi_arid", "m_axi_arsize", "m_axi_arburst", "m_axi_arlock", "m_axi_arcache", "m_axi_arprot", "m_axi_arqos",
+          "m_axi_wstrb"]
+reason = "fixed AXI4 attributes: one ID, 64-byte INCR beats, full strobes (Interface Specification, section 5.4)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]", "m_axi_awaddr[6]", "m_axi_awaddr[7]", "m_axi_awaddr[8]", "m_axi_awaddr[9]", "m_axi_awaddr[10]", "m_axi_awaddr[11]",
+          "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]", "m_axi_araddr[6]", "m_axi_araddr[7]", "m_axi_araddr[8]", "m_axi_araddr[9]", "m_axi_araddr[10]", "m_axi_araddr[11]"]
+reason = "every burst starts on a 4 KB boundary, so address bits 11:0 are zero"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_awlen[6]", "m_axi_awlen[7]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
+reason = "bursts are at most 64 beats long, so AWLEN and ARLEN stay below 64"
