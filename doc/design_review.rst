@@ -100,22 +100,25 @@ The rows of the first review are listed below.
      - One AND-OR return chain per port on each side, registered half-way,
        descriptor pins over the descriptor column, stated layer
        adjustments.
-     - First global route at x = 216, x = 327 and pair 7's channel mouths
-       (later run, with the routing of the first full pass)
+     - Global route of run 08 at x = 216, x = 327 and pair 7's channel
+       mouths: overflow 0, busiest the south band's M6 at x = 327 (86.7%)
    * - R1-10
      - With M5 alone over the macro row the static drop is about 3.4%.
      - Serious
      - M6 straps at 5.4 um and M7 at about 10.8 um over the macros, an M8 and
        M9 mesh fed at points no more than 50 um apart, a drop budget by
        layer.
-     - Sign-off ``ir`` with the M9 feed points (first full pass)
+     - Sign-off ``ir`` with the M9 feed points, run 08: 3.28% and 3.55%,
+       open in ``signoff/pending``
    * - R1-11
      - A clock gate on the W output register adds 56 to 75 ps and breaks the
        30 ps bound on port register arrival.
      - Serious
      - Port registers are never behind a clock gate and use a D-input
        enable.
-     - Sign-off ``clocks`` and the project's skew script (first full pass)
+     - Sign-off ``clocks`` passed in run 08; the project's skew script read
+       166 port registers up to 32.2 ps early at SS, open in
+       ``signoff/pending``
    * - R1-12
      - A restore count of 200 at 128 slots wraps the pointer, a tag outside
        the live mask takes an undefined table entry, and an empty image sends

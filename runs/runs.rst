@@ -9,8 +9,9 @@ Every run that decided something is listed below, with its record. Setup
 and hold are at the slow (SS) and fast (FF) corners, in ps, from the
 flow's own timer with ideal clocks and placement parasitics until a clock
 tree exists. Area is the standard-cell area without macros, taps or fill.
-Overflow and DRC count need a global and a detailed route, which no run
-has reached yet (n/r).
+Overflow and DRC count need a global and a detailed route (n/r where a
+run did not reach one). Run 08 also has a whole sign-off run, whose
+figures are in ``runs/signoff.csv``.
 
 ===================  ============  =========  =========  ========  ========  ===  ==========  ==================
 Run                  Stage         Setup WNS  Setup TNS  Hold WNS  Overflow  DRC  Area (um2)  Record
@@ -22,6 +23,10 @@ r02 first placement  placement     +22.9      0          -13.1     n/r       n/r
 r03 unit fixes       placement     -13.3      -44.5      -13.2     n/r       n/r  8,338       r03_place_fixes
 r04 restore select   placement     -32.3      -32.3      -13.2     n/r       n/r  8,349       r04_restore_select
 r05 clock tree       global route  +4.5       0          +10.0     0         n/r  n/r         r05_cts_groute
+r06 die at freeze    global route  +1.6       n/r        +9.8      1,616     n/r  8,343       r06_freeze
+r08 first full pass  tree          +5.4       n/r        +8.8      n/r       n/r  n/r         r08_signoff
+r08 first full pass  global route  n/r        n/r        n/r       0         n/r  n/r         r08_signoff
+r08 first full pass  sign-off      -28.3      n/r        -18.8     0         0    9,583       r08_signoff/README
 ===================  ============  =========  =========  ========  ========  ===  ==========  ==================
 
 Hold is negative at placement because the tree and hold repair come
