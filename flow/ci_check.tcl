@@ -50,6 +50,41 @@ proc psr_fed_by_open_gates {pin} {
   return 1
 }
 
+# Every ICG has its test enable on scan_en (synth.tcl checks it), so a
+# register whose clock comes from one is behind a gate held open in shift
+proc psr_clock_from_gate {net} {
+  for {set step 0} {$step < 20 && $net ne "NULL"} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} { return 1 }
+    if {![regexp {^(BUF|INV|HB)} $master]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# A chain that ends on a register behind such a gate leaves its scan_out
+# port unconstrained too. The port is traced back through buffers in the
+# database, because get_fanin from an output port crashes this build.
+proc psr_scan_out_behind_open_gate {port_name} {
+  set bterm [[ord::get_db_block] findBTerm $port_name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { return 0 }
+  set net [$bterm getNet]
+  for {set step 0} {$step < 20} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      return [psr_clock_from_gate [[$inst findITerm CLK] getNet]]
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
 sta::redirect_string_begin
 check_setup -verbose
 set setup_report [sta::redirect_string_end]
@@ -75,6 +110,10 @@ foreach line [split $setup_report "\n"] {
         incr gated_pins
         continue
       }
+    }
+    if {[string match scan_out* $item] && [psr_scan_out_behind_open_gate $item]} {
+      incr gated_pins
+      continue
     }
   }
   lappend findings "$section: $item"
