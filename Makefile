@@ -80,15 +80,14 @@ early:
 ci: test flow-ci
 	$(MAKE) --no-print-directory early
 
-# The whole rebuild to GDS, the ECO, the views, the sign-off run and the
-# own checks.
+# The whole rebuild to GDS, the views, the sign-off run and the own checks.
+# The ECO stage is left out, because its first round made setup worse.
 # Both verdicts are printed before the exit status is decided.
 SIGNOFF_OUT   ?= build/signoff/psr
 SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \

@@ -53,7 +53,9 @@ final:
 
 # flow/eco.tcl repairs slew, setup and hold and buffers the scan outputs
 # on a copy of the routed database, with the flow's extraction of the
-# finished layout, and the finishing steps then run again in variant eco
+# finished layout, and the finishing steps then run again in variant eco.
+# Its first round fixed hold but rerouting every net made setup worse
+# (-205.7 ps against -28.3 ps at SS), so sign-off still reads base.
 PSR_ECO_FROM    = $(PSR_WORK)/results/asap7/psr/base
 PSR_ECO_RESULTS = $(PSR_WORK)/results/asap7/psr/eco
 PSR_ECO_REPORTS = $(PSR_WORK)/reports/asap7/psr/eco

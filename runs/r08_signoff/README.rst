@@ -68,9 +68,27 @@ pictures.
 ==============
 
 The structure and crossing entries were corrected in
-``signoff/psr.toml``. Slack, slew and the scan output buffers are
-repaired by the scripted ECO stage (``make eco``, ``flow/eco.tcl``) on the
-routed database. The static drop needs M7 and M8 straps at 5.4 um
+``signoff/psr.toml``. A scripted ECO stage (``make eco``,
+``flow/eco.tcl``) was run once on the routed database. With the flow's
+extraction loaded it read the same worst slacks as sign-off, buffered the
+8 scan outputs, repaired 138 slew violations (123 buffers), 15 setup
+endpoints and 532 hold endpoints (415 hold buffers). Detailed routing with
+only the 2,163 changed nets removed stopped on a pin without an access
+point (DRT-1231), so every net was routed again along the kept guides
+(0 violations). The partial sign-off run on that layout is listed below.
+
+================  ===========================  ===========================
+Item              Run 08                       ECO round
+================  ===========================  ===========================
+Setup at SS       -28.3 ps, 37 endpoints       -205.7 ps, 187 endpoints
+Hold at FF        -14.3 ps, 172 endpoints      -12.3 ps, 3 endpoints
+Slew at SS        25 pins, worst 402 ps        65 pins, worst 602 ps
+Load              met                          3 pins over 23.04 fF
+================  ===========================  ===========================
+
+The full reroute changed the routes of nets that had met timing, so the
+ECO layout is worse, and sign-off reads run 08. The sign-off run on the
+ECO layout was stopped after these checks. The static drop needs M7 and M8 straps at 5.4 um
 instead of 10.8 um, which a floorplan study reads at 2.00% and 2.06% with
 sign-off's load model; that change needs a new run from the floorplan and
 was not made in this run.

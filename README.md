@@ -23,8 +23,9 @@ synthesis through scan stitching, the clock tree, routing, fill and GDS,
 and the whole `signoff run` was made on it. 22 of its 34 checks passed, 6
 did not apply and 6 failed (record in `runs/r08_signoff`). The failures
 and the own checks that fail stand in `signoff/pending`, each with its
-figure. The ECO stage (`make eco`) repairs slack, slew and the scan
-output buffers on the routed database, and sign-off reads its layout.
+figure. A first ECO round on the routed database (`make eco`) buffered
+the scan outputs and brought hold to -12.5 ps, but it routed every net
+again and setup fell to -205.7 ps, so sign-off reads run 08 itself.
 
 The targets of the statement of work against what has been measured are
 listed below.
@@ -105,7 +106,7 @@ The project needs these installed tools:
 | `make eco` | Repair of slack, slew and scan output buffers on the routed block, then fill and GDS again in variant `eco` |
 | `make views` | The hand-off views in `build/views`: GDS, abstract LEF, netlists, SPEF, SDC, and Liberty at SS and FF |
 | `make checks` | The own checks against `signoff/pending` |
-| `make signoff` | Everything from a clean checkout to GDS, the ECO, the views, `signoff run` and the own checks |
+| `make signoff` | Everything from a clean checkout to GDS, the views, `signoff run` and the own checks |
 
 `build/` holds every generated file and is never committed.
 
