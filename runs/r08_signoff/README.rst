@@ -92,3 +92,8 @@ ECO layout was stopped after these checks. The static drop needs M7 and M8 strap
 instead of 10.8 um, which a floorplan study reads at 2.00% and 2.06% with
 sign-off's load model; that change needs a new run from the floorplan and
 was not made in this run.
+
+A second sign-off run on run 08 with the corrected configuration
+(``signoff_rerun.txt``) ended SIGNOFF OPEN: 25 checks passed, the record
+check matched ``runs/signoff.csv``, and rtl, ir, slack and electrical stay
+open in ``signoff/pending``.

@@ -21,7 +21,9 @@ descriptor memories on the macro row, the AXI4 master on the east edge.*
 The block is **not signed off**. The first full pass (run 08) went from
 synthesis through scan stitching, the clock tree, routing, fill and GDS,
 and the whole `signoff run` was made on it. 22 of its 34 checks passed, 6
-did not apply and 6 failed (record in `runs/r08_signoff`). The failures
+did not apply and 6 failed (record in `runs/r08_signoff`). Rerun with the
+corrected structure and crossing entries, it ends SIGNOFF OPEN: 25 checks
+pass and rtl, ir, slack and electrical stay open. The failures
 and the own checks that fail stand in `signoff/pending`, each with its
 figure. A first ECO round on the routed database (`make eco`) buffered
 the scan outputs and brought hold to -12.5 ps, but it routed every net
