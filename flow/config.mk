@@ -70,6 +70,8 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 export ABC_AREA       = 0
 
+export SYNTH_CANONICALIZE_TCL = $(PSR_ROOT)/flow/canonicalize.tcl
+
 # DONT_USE_CELLS is overwritten by the platform, so flow.mk passes the list
 # with DFFHQx4 (no scan twin) on make's command line
 export POST_SYNTH_TCL = $(PSR_ROOT)/flow/synth.tcl
@@ -119,9 +121,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PSR_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL           = $(PSR_ROOT)/flow/post_cts.tcl
 
-# ps; the flow's multi-corner hold has read up to 6 ps better than sign-off
-export HOLD_SLACK_MARGIN  = 10
-export SETUP_SLACK_MARGIN = 0
+# ps. In run 08 sign-off read setup 28 ps and hold 25 ps worse on the
+# routed block than the flow did after global route; the margins take part
+# of that, and the ECO stage repairs the rest on the routed layout.
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 20
+
+# Percent. Routing left 25 pins up to 80 ps over the 320 ps slew limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 
 # ----------------------------------------------------------------------------
 # Routing

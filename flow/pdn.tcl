@@ -21,15 +21,17 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# M7 at 10.8 um must put a whole VDD and VSS pair over every SRAM, or the
+# M7 at 5.4 um must put a whole VDD and VSS pair over every SRAM, or the
 # SRAM's M6 straps float; the narrowest is 8.36 um wide, so the offset is
 # searched along the M7 track pitch, starting 2 um inside the core edge.
 # An M7 pair must also stay clear of the bands' M5 pairs (every 5.4 um from
 # 0.3 um), because the single M5 to M8 via stack cannot pass an M7 strap of
 # the other net, and pdngen then fails on the unconnected M5 (PDN-0179).
+# At 10.8 um the descriptor register files drew their current through one
+# M7 pair, and their static drop read 3.3% to 3.6% of the supply.
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
-set m7_pitch   10.8
+set m7_pitch   5.4
 set m7_pair    [expr {2 * 0.544 + 0.160}]
 set m5_span    {0.14 0.712}
 set m7_offset  ""
@@ -56,10 +58,11 @@ if {$m7_offset eq ""} {
   error "pdn: no M7 offset puts a strap pair over every SRAM"
 }
 
-# M5 in the bands, M7 over everything, then the M8 and M9 mesh
+# M5 in the bands, M7 over everything, then the M8 and M9 mesh. M8 is at
+# 5.4 um as well, since the supply reaches the macro row over M8 and M7.
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 10.8 -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.100 -pitch 5.4  -offset 2.000
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.6 -offset 4.000
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -381,10 +381,11 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # rib gains less delay from FF to SS than a gated branch, so a rib that
 # leads at FF leads further at SS. Its SS arrival is held within
 # input_bound of the mean, because without the bound the AXI read data
-# registers lay 28 ps early at SS against the 30 ps allowed.
+# registers lay 28 ps early at SS against the 30 ps allowed. Routing moved
+# them 12 ps further (32.2 ps in run 08), so the bound keeps 15 ps spare.
 set pad_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-set input_lead  15.0
-set input_bound 20.0
+set input_lead  10.0
+set input_bound 15.0
 set pad_slow   20.0
 set pad_fast   12.0
 set ::psr_pad_serial 0

@@ -1,10 +1,14 @@
 include = "signoff/psr.limits.toml"
 design  = "design.json"
 
+# The layout that sign-off reads (signoff run ... -D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/psr/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/psr/base/6_final.odb"
-gds   = "build/flow/results/asap7/psr/base/6_final.gds"
+synth = "build/flow/results/asap7/psr/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/psr/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/psr/$variant/6_final.gds"
 
 [[macro]]
 name  = "fakeram_256x64"
