@@ -80,17 +80,20 @@ early:
 ci: test flow-ci
 	$(MAKE) --no-print-directory early
 
-# The whole rebuild to GDS, the views, the sign-off run and the own checks.
-# The ECO stage is left out, because its first round made setup worse.
-# Both verdicts are printed before the exit status is decided.
+# The whole rebuild to GDS, the ECO on the routed block, the views of its
+# result, the sign-off run and the own checks. Both verdicts are printed
+# before the exit status is decided.
+PSR_SIGNED    ?= base_eco
 SIGNOFF_OUT   ?= build/signoff/psr
 SIGNOFF_FLAGS ?=
+export PSR_SIGNED
 
 signoff:
 	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D variant=$(PSR_SIGNED) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	scripts/own_checks.sh || status=1; \
 	exit $$status
 

@@ -122,9 +122,11 @@ export PRE_CTS_TCL            = $(PSR_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL           = $(PSR_ROOT)/flow/post_cts.tcl
 
 # ps. In run 08 sign-off read setup 28 ps and hold 25 ps worse on the
-# routed block than the flow did after global route; the margins take part
-# of that, and the ECO stage repairs the rest on the routed layout.
-export HOLD_SLACK_MARGIN  = 15
+# routed block than the flow did after global route; the setup margin takes
+# part of that, and the ECO stage repairs the rest on the routed layout. A
+# hold margin of 15 ps took 2,660 hold buffers after the tree (970 at 10 ps)
+# and global routing then overflowed in the north band at x = 300 to 318 um.
+export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 20
 
 # Percent. Routing left 25 pins up to 80 ps over the 320 ps slew limit.
@@ -142,6 +144,11 @@ export MAX_ROUTING_LAYER     = M7
 # Per-layer adjustments are set here, after placement, so the placer does not
 # inflate cells against them
 export PRE_GLOBAL_ROUTE_TCL = $(PSR_ROOT)/flow/global_route.tcl
+
+# The adjustments above hold back 20 to 50% of every layer's tracks, so a few
+# gcells over the adjusted capacity after the incremental repairs still have
+# tracks, and detailed routing then decides
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # ----------------------------------------------------------------------------
 # Run control

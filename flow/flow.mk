@@ -51,33 +51,40 @@ final:
 # ECO on the routed block
 # ----------------------------------------------------------------------------
 
-# flow/eco.tcl repairs slew, setup and hold and buffers the scan outputs
-# on a copy of the routed database, with the flow's extraction of the
-# finished layout, and the finishing steps then run again in variant eco.
-# Its first round fixed hold but rerouting every net made setup worse
-# (-205.7 ps against -28.3 ps at SS), so sign-off still reads base.
-PSR_ECO_FROM    = $(PSR_WORK)/results/asap7/psr/base
-PSR_ECO_RESULTS = $(PSR_WORK)/results/asap7/psr/eco
-PSR_ECO_REPORTS = $(PSR_WORK)/reports/asap7/psr/eco
+# flow/eco.tcl repairs slew, setup and hold and buffers the scan outputs on
+# a copy of the routed database of PSR_VARIANT, with the flow's extraction
+# of its finished layout. Only nets whose pins changed are routed again,
+# and the finishing steps then run in variant PSR_VARIANT_eco.
+PSR_ECO_VARIANT = $(PSR_VARIANT)_eco
+PSR_ECO_FROM    = $(PSR_RESULTS)
+PSR_ECO_RESULTS = $(PSR_WORK)/results/asap7/psr/$(PSR_ECO_VARIANT)
+PSR_ECO_REPORTS = $(PSR_WORK)/reports/asap7/psr/$(PSR_ECO_VARIANT)
+PSR_ECO_LOGS    = $(PSR_WORK)/logs/asap7/psr/$(PSR_ECO_VARIANT)
 PSR_ECO_ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(PSR_ROOT)/flow/config.mk \
                   WORK_HOME=$(PSR_WORK) \
-                  FLOW_VARIANT=eco \
+                  FLOW_VARIANT=$(PSR_ECO_VARIANT) \
                   NUM_CORES=$(PSR_CORES) \
                   DONT_USE_CELLS="$(PSR_DONT_USE)"
 
-.PHONY: eco
+.PHONY: eco eco-route
 
 eco: $(PSR_ECO_RESULTS)/6_final.gds
 
-$(PSR_ECO_RESULTS)/6_final.gds: $(PSR_ECO_FROM)/6_final.gds $(PSR_ROOT)/flow/eco.tcl
-	rm -rf $(PSR_ECO_RESULTS) $(PSR_ECO_REPORTS) $(PSR_WORK)/logs/asap7/psr/eco
-	mkdir -p $(PSR_ECO_RESULTS) $(PSR_ECO_REPORTS)
-	cp $(PSR_ECO_FROM)/5_2_route.odb $(PSR_ECO_FROM)/5_1_grt.sdc $(PSR_ECO_FROM)/1_2_yosys.v $(PSR_ECO_RESULTS)/
-	cp $(PSR_WORK)/reports/asap7/psr/base/scan_chains.txt $(PSR_ECO_REPORTS)/
-	$(PSR_ECO_ORFS) run RUN_LOG_NAME_STEM=5_2_eco RUN_SCRIPT=$(PSR_ROOT)/flow/eco.tcl \
-	  PSR_ECO_SPEF_SLOW=$(PSR_ECO_FROM)/6_final.spef PSR_ECO_SPEF_FAST=$(PSR_ECO_FROM)/6_final.spef
+$(PSR_ECO_RESULTS)/6_final.gds: $(PSR_ECO_RESULTS)/5_2_route.odb
 	$(PSR_ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# The script overwrites the copied database, so a failed run must remove it
+$(PSR_ECO_RESULTS)/5_2_route.odb: $(PSR_ECO_FROM)/6_final.gds $(PSR_ROOT)/flow/eco.tcl
+	rm -rf $(PSR_ECO_RESULTS) $(PSR_ECO_REPORTS) $(PSR_ECO_LOGS)
+	mkdir -p $(PSR_ECO_RESULTS) $(PSR_ECO_REPORTS) $(PSR_ECO_LOGS)
+	cp $(PSR_ECO_FROM)/5_2_route.odb $(PSR_ECO_FROM)/5_1_grt.sdc $(PSR_ECO_FROM)/1_2_yosys.v $(PSR_ECO_RESULTS)/
+	cp $(PSR_WORK)/reports/asap7/psr/$(PSR_VARIANT)/scan_chains.txt $(PSR_ECO_REPORTS)/
+	$(PSR_ECO_ORFS) run RUN_LOG_NAME_STEM=5_2_eco RUN_SCRIPT=$(PSR_ROOT)/flow/eco.tcl \
+	  PSR_ECO_SPEF_SLOW=$(PSR_ECO_FROM)/6_final.spef PSR_ECO_SPEF_FAST=$(PSR_ECO_FROM)/6_final.spef \
+	  || { rm -f $@; exit 1; }
+
+eco-route: $(PSR_ECO_RESULTS)/5_2_route.odb
 
 # ----------------------------------------------------------------------------
 # CI: flow through global placement, then its checks

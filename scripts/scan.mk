@@ -3,7 +3,8 @@
 # ============================================================================
 
 PSR_SCAN_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-PSR_SCAN_ODB    ?= build/flow/results/asap7/psr/base/6_final.odb
+PSR_SIGNED      ?= base_eco
+PSR_SCAN_ODB    ?= build/flow/results/asap7/psr/$(PSR_SIGNED)/6_final.odb
 PSR_SCAN_CHAINS ?= $(subst /results/,/reports/,$(dir $(PSR_SCAN_ODB)))scan_chains.txt
 PSR_SCAN_BUILD  ?= build/scan
 PSR_SCAN_SIM     = $(PSR_SCAN_ROOT)/scripts/scan_shift_sim.sh $(PSR_SCAN_ODB) $(PSR_SCAN_CHAINS)

@@ -3,7 +3,7 @@ design  = "design.json"
 
 # The layout that sign-off reads (signoff run ... -D variant=NAME)
 [vars]
-variant = "base"
+variant = "base_eco"
 
 [files]
 synth = "build/flow/results/asap7/psr/$variant/1_2_yosys.v"
