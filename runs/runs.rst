@@ -10,8 +10,8 @@ and hold are at the slow (SS) and fast (FF) corners, in ps, from the
 flow's own timer with ideal clocks and placement parasitics until a clock
 tree exists. Area is the standard-cell area without macros, taps or fill.
 Overflow and DRC count need a global and a detailed route (n/r where a
-run did not reach one). Run 08 also has a whole sign-off run, whose
-figures are in ``runs/signoff.csv``.
+run did not reach one). Runs 08 and 09 each have a whole sign-off run,
+and ``runs/signoff.csv`` holds the figures of run 09's.
 
 ===================  ============  =========  =========  ========  ========  ===  ==========  ==================
 Run                  Stage         Setup WNS  Setup TNS  Hold WNS  Overflow  DRC  Area (um2)  Record
@@ -27,6 +27,9 @@ r06 die at freeze    global route  +1.6       n/r        +9.8      1,616     n/r
 r08 first full pass  tree          +5.4       n/r        +8.8      n/r       n/r  n/r         r08_signoff
 r08 first full pass  global route  n/r        n/r        n/r       0         n/r  n/r         r08_signoff
 r08 first full pass  sign-off      -28.3      n/r        -18.8     0         0    9,583       r08_signoff/README
+r09 second pass      tree          +27.7      0          +4.0      n/r       n/r  n/r         r09_signoff
+r09 second pass      global route  +20.1      0          -24.4     0         n/r  n/r         r09_signoff
+r09 second pass      sign-off      -41.0      n/r        -17.6     0         0    9,780       r09_signoff/README
 ===================  ============  =========  =========  ========  ========  ===  ==========  ==================
 
 Hold is negative at placement because the tree and hold repair come

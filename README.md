@@ -11,44 +11,48 @@ one flat ASAP7 block at 1.125 GHz (889 ps) with 20 SRAM macros and about
 50,000 cells, built with OpenROAD-flow-scripts and the project's own Tcl
 hooks.
 
-![Routed PSR, run 08](runs/r08_signoff/routing.png)
+![Routed PSR, run 09](runs/r09_signoff/routing.png)
 
-*Routed layout of run 08 (423.36 x 105.84 um): the 8 bank pairs and the 4
+*Routed layout of run 09 (423.36 x 105.84 um): the 8 bank pairs and the 4
 descriptor memories on the macro row, the AXI4 master on the east edge.*
 
 ## Status
 
-The block is **not signed off**. The first full pass (run 08) went from
-synthesis through scan stitching, the clock tree, routing, fill and GDS,
-and the whole `signoff run` was made on it. 22 of its 34 checks passed, 6
-did not apply and 6 failed (record in `runs/r08_signoff`). Rerun with the
-corrected structure and crossing entries, it ends SIGNOFF OPEN: 25 checks
-pass and rtl, ir, slack and electrical stay open. The failures
-and the own checks that fail stand in `signoff/pending`, each with its
-figure. A first ECO round on the routed database (`make eco`) buffered
-the scan outputs and brought hold to -12.5 ps, but it routed every net
-again and setup fell to -205.7 ps, so sign-off reads run 08 itself.
+The block is **not signed off**. Run 09 went from synthesis through scan
+stitching, the clock tree, routing, fill and GDS, and the whole
+`signoff run --record` was made on it (record in `runs/r09_signoff`). It
+ends SIGNOFF OPEN: the rtl and ir checks of run 08 now pass, and slack and
+electrical stay open, each with its figure in `signoff/pending`. A second
+build of the same commit from a fresh clone by `make signoff` gave the
+same final database. The ECO stage (`make eco`) repairs hold and buffers
+the scan outputs on the routed block, but its setup repair is not yet
+reliable, so the record is of run 09 before its ECO.
 
 The targets of the statement of work against what has been measured are
 listed below.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 889 ps, slack >= 0 | -28.3 ps setup at SS, 37 endpoints | r08 sign-off |
-| Hold at every corner | slack >= 0 | -18.8 ps at SS, -14.3 ps at FF | r08 sign-off |
-| Static IR drop | <= 2.5% per rail | 3.28% VDD, 3.55% VSS | r08 sign-off |
+| Core clock at SS with OCV | 889 ps, slack >= 0 | -41.0 ps setup at SS, 23 endpoints | r09 sign-off |
+| Hold at every corner | slack >= 0 | -11.0 ps at SS, -17.6 ps at FF | r09 sign-off |
+| Static IR drop | <= 2.5% per rail | 2.00% VDD, 2.06% VSS | r09 sign-off |
 | Save throughput | >= 1000 beats per kcycle | 1000 | bench `workload` |
 | Restore throughput | >= 1000 beats per kcycle | 1000 | bench `workload` |
 | State read latency, farthest bank | <= 6 cycles | 5 | bench `workload` |
 | Feedthrough latency | exactly 2 cycles | 2 | bench `workload`, bus plan |
-| Cells | about 50,000 | 47,951 synthesized, 60,493 in the final layout | r08 |
+| Cells | about 50,000 | 47,911 synthesized, 62,665 in the final layout | r09 |
 | SRAM macros | 20 | 16 + 4 | r01 |
-| SLVT share | <= 32% | 5.5% of the final cells | r08, `make check-cells` |
+| SLVT share | <= 32% | 4.2% of the final cells | r09, `make check-cells` |
 | Starting utilization | 46% at RTL freeze | 45.9% of the core at the floorplan | freeze |
-| Port registers | within 30 ps of the mean at SS and FF | -32.2 ps at SS (166 registers), within 16 ps at FF | r08, `make check-port-skew` |
-| Power at TT, workload | reported | 171.6 mW | r08 sign-off |
-| Bench coverage | 90% lines and branches | 99.8% lines, 99.5% branches | `make test` |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `make test` |
+| Port registers | within 30 ps of the mean at SS and FF | -36.5 ps at SS (367 registers), within 20.3 ps at FF | r09, `make check-port-skew` |
+| Power at TT, workload | reported | 171.7 mW | r09 sign-off |
+| Bench coverage | 90% lines and branches | 99.8% lines, 99.8% branches | r09 sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r09 sign-off |
+
+Sign-off loads each macro with the Liberty power plus the locked
+`power.macro_mw` (7.16 mW for a fakeram_256x64 and 8.69 mW for a
+fakeregfile_128x64), while the statement of work gives 4 mW and 2.5 mW
+(Targets, static IR drop). The drop above is at sign-off's higher load.
 
 ## RTL freeze
 
@@ -61,7 +65,9 @@ the 0.054 um site grid and the 0.27 um row grid the die is 423.36 x
 that outline (run 06). Since then two RTL changes were made, each for a
 failing check: the tracker's offer entries (a path of 9 flops through 7
 levels, run 04) before the die was fixed, and the reset of WLAST, which
-the four-state check found unknown after reset.
+the four-state check found unknown after reset. The RTL has not changed
+since. Run 09 changed only how synthesis maps register arrays (one flop
+word per element), which the rtl check needed.
 
 ## Own checks
 
@@ -69,18 +75,18 @@ the four-state check found unknown after reset.
 and compares each with `signoff/pending`. Each has a `-bad` target that
 is seen to fail.
 
-| Check | Target | Run 08 |
+| Check | Target | Run 09 |
 |---|---|---|
 | Scan shift through all 16 chains of the final netlist | `scan-sim` | PASS |
 | No control output unknown after reset (four-state Icarus) | `check-xprop` | PASS |
 | SLVT share, utilization and cell count | `check-cells` | PASS |
 | Pin sides and the feedthrough in the middle third | `check-pins` | PASS |
 | Port-register insertion within 30 ps of the mean, SS and FF | `check-port-skew` | FAIL |
-| Stations, slack, wire and layers of each long bus | `bus-latency` | FAIL |
+| Stations, slack, wire and layers of each long bus | `bus-latency` | PASS |
 
 The SDC sets no clock-path transition limit, so no own clock-slew script
 exists; sign-off's `clocks` check holds clock pins to 60 ps at TT, and
-run 08 passed it.
+run 09 passed it.
 
 ## Tools
 
@@ -105,10 +111,10 @@ The project needs these installed tools:
 | `make place`, `make cts` | Synthesis to placement, then the clock tree (ORFS stages, databases under `build/flow`) |
 | `make report-place` | Placed timing, cell count, Vt share and utilization |
 | `make final` | The flow through fill and GDS in variant `base` |
-| `make eco` | Repair of slack, slew and scan output buffers on the routed block, then fill and GDS again in variant `eco` |
-| `make views` | The hand-off views in `build/views`: GDS, abstract LEF, netlists, SPEF, SDC, and Liberty at SS and FF |
+| `make eco` | Repair of slew, setup, hold and scan output buffers on the routed block of variant `base`, rerouting only the changed nets, then fill and GDS in variant `base_eco` |
+| `make views` | The hand-off views of `base_eco` in `build/views`: GDS, abstract LEF, netlists, SPEF, SDC, and Liberty at SS and FF |
 | `make checks` | The own checks against `signoff/pending` |
-| `make signoff` | Everything from a clean checkout to GDS, the views, `signoff run` and the own checks |
+| `make signoff` | Everything from a clean checkout to GDS, the ECO, the views, `signoff run` on `base_eco` and the own checks |
 
 `build/` holds every generated file and is never committed.
 
