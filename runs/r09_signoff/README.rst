@@ -113,16 +113,33 @@ Round 2, routed   -23.8        +13.8        +8.0
 
 Round 1's repair estimated setup at +18.0 ps. That estimate takes the
 placement model for every resized net, and it was 57 ps better than the
-routed extraction. Eighteen slew misses were left in both rounds. Each
-detailed route stopped once or twice on DRT-1231 before it completed.
-The script file was edited while this run was still reading it, and the
-interpreter then failed after the last database write, so the make rule
-removed that database and sign-off was not run on it.
+routed extraction. Each detailed route stopped once or twice on DRT-1231
+before it completed. In variant ``r09`` the script file was edited while
+the run was still reading it, and the interpreter failed after the last
+database write, so that layout was lost. The clean rebuild by
+``make signoff`` ran the same committed script to the end (variant
+``base_eco``, the same figures), and ``signoff run --only
+slack,electrical`` on it read the following (``signoff_eco.txt``).
+
+==============================  ==============================  ==============================
+Item                            Run 09                          Run 09 after the ECO
+==============================  ==============================  ==============================
+Setup at SS                     -41.0 ps, 23 endpoints          -23.8 ps, 7 endpoints
+Hold, worst corner              -17.6 ps at FF, 25 endpoints    +8.0 ps, met at every corner
+Slew over 320 ps                14 at SS (433 ps), 38 at FF     0 at SS, 18 at FF (327.6 ps)
+Scan outputs without buffer     6                               0
+==============================  ==============================  ==============================
+
+The remaining setup misses are the W buffer's entry select. The FF slew
+misses are scan-enable pins of the pack entries and the tracker, up to
+7.6 ps over.
 
 4. Not done
 ===========
 
-- Sign-off on an ECO layout of run 09 was not run.
+- The whole sign-off run on the ECO layout was not run. When this record
+  was written, the clean ``make signoff`` had finished its ECO stage and
+  had not reached its own sign-off run.
 - The station registers of the beat command are still merged by
   synthesis. A script that split them per bank added 11,865 cells, because
   the gates after them are merged too, and it was not kept.

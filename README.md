@@ -24,9 +24,12 @@ stitching, the clock tree, routing, fill and GDS, and the whole
 ends SIGNOFF OPEN: the rtl and ir checks of run 08 now pass, and slack and
 electrical stay open, each with its figure in `signoff/pending`. A second
 build of the same commit from a fresh clone by `make signoff` gave the
-same final database. The ECO stage (`make eco`) repairs hold and buffers
-the scan outputs on the routed block, but its setup repair is not yet
-reliable, so the record is of run 09 before its ECO.
+same final database. The ECO stage (`make eco`) on that layout
+met hold at every corner (+8.0 ps), buffered the scan outputs and cleared
+the SS slew misses, and left setup at -23.8 ps (7 endpoints) and 18 FF
+slew pins up to 327.6 ps (`signoff run --only slack,electrical`). The
+whole record is of run 09 before its ECO, because the whole sign-off run
+on the ECO layout has not been made.
 
 The targets of the statement of work against what has been measured are
 listed below.
