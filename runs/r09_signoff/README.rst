@@ -7,9 +7,8 @@ Run 09: Second full pass and sign-off run
 
 Run 09 takes the changes that the sign-off run of run 08 called for. It was
 built in variant ``r09`` with the committed flow (8 threads), and a second
-build of the same commit from a fresh clone by ``make signoff`` gave the
-same databases (the placed database's hash and every stage figure up to
-detailed routing matched).
+build of the same commit from a fresh clone by ``make signoff`` gave a
+byte-identical final database (``6_final.odb``).
 
 The changes are listed below.
 
