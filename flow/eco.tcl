@@ -77,6 +77,168 @@ proc psr_clear_wire {net} {
   return 1
 }
 
+# ----------------------------------------------------------------------------
+# Clock tree helpers
+# ----------------------------------------------------------------------------
+
+# Clock arrival at a register's clock pin in one scene, midway between the
+# early and the late arrival, in ps (as in post_cts.tcl)
+proc psr_arrival {iterm scene} {
+  set pin    [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set vertex [lindex [$pin vertices] 0]
+  set times  {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ clk } [$path tag] -> found] && $found eq $scene} {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} { return "" }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e12}]
+}
+
+proc psr_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return $iterm }
+  }
+  return "NULL"
+}
+
+proc psr_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+  }
+  return "NULL"
+}
+
+proc psr_is_register {inst} {
+  return [regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]
+}
+
+# Register clock pins below a net, through tree buffers and clock gates
+proc psr_branch_sinks {net} {
+  set sinks {}
+  set nets  [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[psr_is_register $inst]} {
+        lappend sinks $iterm
+      } elseif {[regexp {^(BUF|INV|CKINV)} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+        set output [psr_output_net $inst]
+        if {$output ne "NULL"} { lappend nets $output }
+      }
+    }
+  }
+  return $sinks
+}
+
+# The rib buffer above a register's clock pin, or NULL for a register on a
+# gate driver's branch or on the trunk
+proc psr_rib_of {clock_iterm} {
+  set net [$clock_iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "NULL" }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {[string match psr_clock_rib_* $name]} { return $inst }
+    if {[regexp {^psr_clock_(root|spine|pad|gate)} $name]} { return "NULL" }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set net [[psr_input $inst] getNet]
+    } else {
+      return "NULL"
+    }
+  }
+  return "NULL"
+}
+
+# A pad buffer ahead of a rib buffer, as post_cts.tcl adds them
+proc psr_add_pad {inst master name} {
+  set block  [ord::get_db_block]
+  set input  [psr_input $inst]
+  set net    [$input getNet]
+  set pad    [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  $pad setLocation {*}[$inst getLocation]
+  $pad setPlacementStatus PLACED
+  foreach iterm [$pad getITerms] {
+    if {[$iterm isInputSignal]}  { $iterm connect $net }
+    if {[$iterm isOutputSignal]} { $iterm connect $output }
+  }
+  $input disconnect
+  $input connect $output
+  return $pad
+}
+
+proc psr_remove_pad {inst pad} {
+  set input  [psr_input $inst]
+  set output [$input getNet]
+  set net    [[psr_input $pad] getNet]
+  $input disconnect
+  $input connect $net
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+}
+
+proc psr_worst_slack {delay scene args} {
+  set ends [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 {*}$args]
+  if {![llength $ends]} { return 1e9 }
+  return [get_property [lindex $ends 0] slack]
+}
+
+# Clock arrivals of every register of clk in both scenes
+proc psr_clock_arrivals {} {
+  sta::worst_slack_cmd max
+  set arrivals [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set names [lmap clock [get_property $pin clocks] { get_full_name $clock }]
+    if {$names ne "clk"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set slow  [psr_arrival $iterm slow]
+    set fast  [psr_arrival $iterm fast]
+    if {$slow eq "" || $fast eq ""} continue
+    dict set arrivals [[$iterm getInst] getName] [list $slow $fast]
+  }
+  return $arrivals
+}
+
+proc psr_means {arrivals} {
+  set slow 0.0
+  set fast 0.0
+  dict for {name entry} $arrivals {
+    set slow [expr {$slow + [lindex $entry 0]}]
+    set fast [expr {$fast + [lindex $entry 1]}]
+  }
+  set count [dict size $arrivals]
+  return [list [expr {$slow / $count}] [expr {$fast / $count}]]
+}
+
+# Worst offsets from the means among the named registers
+proc psr_offsets {arrivals means names} {
+  set early 0.0
+  set late  0.0
+  foreach name $names {
+    if {![dict exists $arrivals $name]} continue
+    foreach value [dict get $arrivals $name] mean $means {
+      set early [expr {min($early, $value - $mean)}]
+      set late  [expr {max($late, $value - $mean)}]
+    }
+  }
+  return [list $early $late]
+}
+
 psr_report extracted
 
 # ----------------------------------------------------------------------------
@@ -92,6 +254,21 @@ set cap_margin   10
 set setup_margin 15
 set hold_margin  8
 
+# The library's transition limit, which sign-off applies
+set slew_limit 320.0
+
+# Port registers must lie within 30 ps of the mean clock arrival at SS and
+# FF (statement of work, clock tree). Routing moved them up to 12 ps after
+# the tree, so the ECO aims at 20 ps.
+set skew_bound 20.0
+
+# A launching register that is clocked one level earlier keeps this much
+# setup slack on its own inputs
+set skew_floor 50.0
+
+set pad_master   [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set split_master BUFx6f_ASAP7_75t_R
+
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
@@ -100,7 +277,7 @@ set route_attempts 4
 
 define_process_corner -ext_model_index 0 X
 
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
 
   # Cells and connections before the repair
   set cells [dict create]
@@ -131,9 +308,162 @@ for {set round 1} {$round <= 2} {incr round} {
     puts "eco: $buffered scan outputs buffered"
   }
 
+  # Port register skew
+  # The input ribs lead the other branches by input_lead at the tree (see
+  # post_cts.tcl). After routing, the AXI read data and queue buffer
+  # registers arrived up to 36.5 ps before the mean at SS in run 09. The
+  # rib above each input port register beyond skew_bound gets one pad,
+  # which stays where every port register below it then lies within
+  # skew_bound of the mean at both corners.
+  if {$round == 1} {
+    set left_out {clk clk_csr rst_n rst_csr_n scan_en test_mode scan_in* scan_out*}
+    set inputs {}
+    foreach port [get_ports *] {
+      set name [get_full_name $port]
+      if {[get_property $port direction] ne "input"} continue
+      set skip 0
+      foreach pattern $left_out {
+        if {[string match $pattern $name]} { set skip 1 }
+      }
+      if {!$skip} { lappend inputs $port }
+    }
+    set port_registers {}
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && [psr_is_register [$iterm getInst]]} {
+        lappend port_registers [[$iterm getInst] getName]
+      }
+    }
+    set port_registers [lsort -unique $port_registers]
+
+    set arrivals [psr_clock_arrivals]
+    set means    [psr_means $arrivals]
+    lassign [psr_offsets $arrivals $means $port_registers] early late
+    puts [format "eco: %d input port registers, offsets %.1f to %.1f ps at the worse corner, means %.1f and %.1f ps" \
+      [llength $port_registers] $early $late {*}$means]
+
+    set ribs [dict create]
+    foreach name $port_registers {
+      if {![dict exists $arrivals $name]} continue
+      lassign [psr_offsets $arrivals $means [list $name]] early late
+      if {$early >= -$skew_bound} continue
+      set rib [psr_rib_of [[$block findInst $name] findITerm CLK]]
+      if {$rib ne "NULL"} { dict set ribs [$rib getName] $rib }
+    }
+    set pads [dict create]
+    dict for {name rib} $ribs {
+      dict set pads $name [psr_add_pad $rib $pad_master psr_clock_pad_eco_[dict size $pads]]
+    }
+    set arrivals [psr_clock_arrivals]
+    set means    [psr_means $arrivals]
+    dict for {name rib} $ribs {
+      set below [lmap iterm [psr_branch_sinks [psr_output_net $rib]] { [$iterm getInst] getName }]
+      set below [lmap register $below { expr {$register in $port_registers ? $register : [continue]} }]
+      lassign [psr_offsets $arrivals $means $below] early late
+      if {$late > $skew_bound} {
+        psr_remove_pad $rib [dict get $pads $name]
+        puts [format "eco: pad on %s removed, its port registers would reach %.1f ps late" $name $late]
+      } else {
+        puts [format "eco: pad on %s, its %d port registers at %.1f to %.1f ps" $name [llength $below] $early $late]
+      }
+    }
+    set arrivals [psr_clock_arrivals]
+    set means    [psr_means $arrivals]
+    lassign [psr_offsets $arrivals $means $port_registers] early late
+    puts [format "eco: input port registers now at %.1f to %.1f ps" $early $late]
+  }
+
+  # Useful skew for launching registers
+  # In sign-off of run 09's ECO layout every failing setup path started at
+  # the W entry select pointer, whose clock arrived 58 ps after that of the
+  # W data registers it feeds, while its own input had 262 ps of slack.
+  # A register that starts a path below setup_margin is clocked from the
+  # input of its leaf buffer instead, one level earlier, twice at most,
+  # while its own inputs keep skew_floor.
+  if {$round == 1} {
+    set starts [dict create]
+    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin] {
+      set pin [get_property $path startpoint]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || ![psr_is_register [$iterm getInst]]} continue
+      dict set starts [[$iterm getInst] getName] [$iterm getInst]
+    }
+    dict for {name inst} $starts {
+      set cell  [sta::find_instance $name]
+      set data  [lmap iterm [$inst getITerms] {
+        expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" ? [sta::find_pin "$name/[[$iterm getMTerm] getName]"] : [continue]}
+      }]
+      set clock [$inst findITerm CLK]
+      for {set level 1} {$level <= 2} {incr level} {
+        set out [psr_worst_slack max slow -from $cell]
+        if {$out >= $setup_margin} break
+        set driver [[$clock getNet] getFirstOutput]
+        if {$driver eq "NULL"} break
+        set buffer [$driver getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]] || [regexp {^psr_clock_(root|spine|pad|rib|gate)} [$buffer getName]]} break
+        set leaf  [$clock getNet]
+        set upper [[psr_input $buffer] getNet]
+        $clock disconnect
+        $clock connect $upper
+        set in [psr_worst_slack max slow -to $data]
+        if {$in < $skew_floor} {
+          $clock disconnect
+          $clock connect $leaf
+          puts [format "eco: %s stays on %s, its inputs would keep %.1f ps" $name [$leaf getName] $in]
+          break
+        }
+        puts [format "eco: %s clocked from %s, paths from it %.1f to %.1f ps, its inputs %.1f ps" \
+          $name [$upper getName] $out [psr_worst_slack max slow -from $cell] $in]
+      }
+    }
+  }
+
   # Slew, setup and hold
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   psr_report "design $round"
+
+  # Slew on routed nets
+  # repair_design judges a net by its placement estimate, so a routed net
+  # whose wiring runs from pin to pin keeps its miss: run 09 after the ECO
+  # had 18 scan enable pins at up to 327.6 ps at FF behind a BUFx24 whose
+  # own output read 24 ps. The loads still within slew_margin of the limit
+  # move behind a buffer at their centre, and both nets are routed again.
+  set_max_transition [expr {$slew_limit * (1 - $slew_margin / 100.0)}] [current_design]
+  report_check_types -max_slew -violators > $::env(REPORTS_DIR)/eco_slew_$round.rpt
+  set_max_transition $slew_limit [current_design]
+  set report [open $::env(REPORTS_DIR)/eco_slew_$round.rpt]
+  set loads [dict create]
+  set unmapped 0
+  foreach line [split [read $report] \n] {
+    if {![regexp {^(\S+)/(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+\s+\(VIOLATED\)} $line -> name mterm]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [regsub -all {([][])} $name {\\\1}]] }
+    if {$inst eq "NULL"} {
+      incr unmapped
+      continue
+    }
+    set iterm [$inst findITerm $mterm]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    dict set loads [[$iterm getNet] getName] [$inst getName]/$mterm $iterm
+  }
+  close $report
+  set split 0
+  dict for {net pins} $loads {
+    set x 0.0
+    set y 0.0
+    dict for {pin iterm} $pins {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x / double([$block getDbUnitsPerMicron]) / [dict size $pins]}]
+      set y [expr {$y + $pin_y / double([$block getDbUnitsPerMicron]) / [dict size $pins]}]
+    }
+    set names [lmap iterm [dict values $pins] { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+    insert_buffer -buffer_cell $split_master -load_pins $names -location [list $x $y] \
+      -buffer_name psr_slew_buffer_${round}_$split -net_name psr_slew_net_${round}_$split
+    incr split
+  }
+  puts "eco: $split nets split for slew ([dict size $loads] nets listed, $unmapped pins not found)"
+  psr_report "slew $round"
 
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   psr_report "setup $round"
