@@ -249,7 +249,8 @@ proc psr_offsets {arrivals means names} {
 # than half a width with no extension ("( 368220 * ) ( 368217 * 0 )"),
 # whose neighbour's extension then reaches 6 nm past the path's end in the
 # database but not in the GDS. Such a piece is dropped: the database keeps
-# the same metal, and the GDS gets it too.
+# the same metal, and the GDS gets it too. A wire with patch rectangles is
+# left as it is and counted, and the function returns the negative count.
 # a is the short piece's open end, b its other end, c the point beyond
 proc psr_short_piece {ops a b c} {
   lassign $a ia ka xa ya
@@ -268,6 +269,7 @@ proc psr_wire_ends {net} {
   set dec [odb::dbWireDecoder]
   $dec begin $wire
   set ops {}
+  set patched 0
   while {1} {
     set op [$dec next]
     if {$op == $odb::dbWireDecoder_END_DECODE} break
@@ -280,7 +282,12 @@ proc psr_wire_ends {net} {
       5 { lappend ops [list point_ext [$dec getJunctionId] {*}[lrange [$dec getPoint_ext] 0 2] [$dec getLayer]] }
       6 { lappend ops [list via [$dec getJunctionId] {*}[lrange [$dec getPoint] 0 1] [$dec getVia]] }
       7 { lappend ops [list tech_via [$dec getJunctionId] {*}[lrange [$dec getPoint] 0 1] [$dec getTechVia]] }
-      8 { lappend ops [list rect {*}[$dec getRect]] }
+      8 {
+        # Tcl cannot read a patch's offsets, so a wire with patches is
+        # only measured
+        lappend ops [list rect]
+        set patched 1
+      }
       9 { lappend ops [list iterm [$dec getITerm]] }
       10 { lappend ops [list bterm [$dec getBTerm]] }
       11 {
@@ -342,6 +349,7 @@ proc psr_wire_ends {net} {
     }
   }
   if {![dict size $drop]} { return 0 }
+  if {$patched} { return [expr {-[dict size $drop]}] }
 
   # Encoded again without the short pieces. A pin or junction on a dropped
   # point goes to the neighbouring point that it was merged into.
@@ -402,7 +410,6 @@ proc psr_wire_ends {net} {
           tech_via  { lassign $args old x y via; dict set ids $old [$enc addTechVia $via] }
         }
       }
-      rect      { $enc addRect {*}$args }
       iterm     { if {[llength $pending]} { lappend held $entry } else { $enc addITerm [lindex $args 0] } }
       bterm     { if {[llength $pending]} { lappend held $entry } else { $enc addBTerm [lindex $args 0] } }
     }
@@ -742,8 +749,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log
 
   set pieces 0
-  foreach net [psr_routed_nets] { incr pieces [psr_wire_ends $net] }
-  puts "eco: $pieces wire end pieces dropped"
+  set kept   0
+  foreach net [psr_routed_nets] {
+    set count [psr_wire_ends $net]
+    if {$count < 0} { incr kept [expr {-$count}] } else { incr pieces $count }
+  }
+  puts "eco: $pieces wire end pieces dropped, $kept kept on wires with patches"
 
   # Extraction of the rerouted block
   set spef $::env(RESULTS_DIR)/eco_round_$round.spef
