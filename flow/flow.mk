@@ -76,13 +76,15 @@ $(PSR_ECO_RESULTS)/6_final.gds: $(PSR_ECO_RESULTS)/5_2_route.odb
 	$(PSR_ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # The script overwrites the copied database, so a failed run must remove it
-$(PSR_ECO_RESULTS)/5_2_route.odb: $(PSR_ECO_FROM)/6_final.gds $(PSR_ROOT)/flow/eco.tcl
+$(PSR_ECO_RESULTS)/5_2_route.odb: $(PSR_ECO_FROM)/6_final.gds $(PSR_ROOT)/flow/eco.tcl $(PSR_ROOT)/flow/wire_ends.tcl
 	rm -rf $(PSR_ECO_RESULTS) $(PSR_ECO_REPORTS) $(PSR_ECO_LOGS)
 	mkdir -p $(PSR_ECO_RESULTS) $(PSR_ECO_REPORTS) $(PSR_ECO_LOGS)
 	cp $(PSR_ECO_FROM)/5_2_route.odb $(PSR_ECO_FROM)/5_1_grt.sdc $(PSR_ECO_FROM)/1_2_yosys.v $(PSR_ECO_RESULTS)/
 	cp $(PSR_WORK)/reports/asap7/psr/$(PSR_VARIANT)/scan_chains.txt $(PSR_ECO_REPORTS)/
 	$(PSR_ECO_ORFS) run RUN_LOG_NAME_STEM=5_2_eco RUN_SCRIPT=$(PSR_ROOT)/flow/eco.tcl \
 	  PSR_ECO_SPEF_SLOW=$(PSR_ECO_FROM)/6_final.spef PSR_ECO_SPEF_FAST=$(PSR_ECO_FROM)/6_final.spef \
+	  || { rm -f $@; exit 1; }
+	$(PSR_ECO_ORFS) run RUN_LOG_NAME_STEM=5_2_wire_ends RUN_SCRIPT=$(PSR_ROOT)/flow/wire_ends.tcl \
 	  || { rm -f $@; exit 1; }
 
 eco-route: $(PSR_ECO_RESULTS)/5_2_route.odb
