@@ -553,6 +553,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   puts "eco: detailed routing left $violations violations"
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log
 
+  # The database is written before the extraction, because extract_parasitics
+  # drops the wires' patch rectangles: the layout of the clean rebuild at
+  # commit 1f83960, written after it, had none, and sign-off's routing check
+  # found 22,490 M2 minimum-area misses on it. A further round would have to
+  # read the written database again.
+  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 
   # Extraction of the rerouted block
   set spef $::env(RESULTS_DIR)/eco_round_$round.spef
@@ -565,7 +572,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   psr_report "routed $round"
 
   if {[psr_clean]} break
+  if {$round < $rounds} {
+    error "eco: a second round needs the written database read again, which this script does not do"
+  }
 }
-
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
