@@ -119,38 +119,40 @@ select of all 16 stations.
 ===================
 
 The figures below were measured by ``make bus-latency`` on the routed
-layout of run 08 (``6_final.odb`` of variant ``base``, before its ECO),
-at SS with the functional constraints, propagated clocks and the flow's
-extraction. The slack is the worst setup slack between two consecutive
-stages of the bus, and the delay is the data path of that worst pair, from
-the launching clock pin (or input pin) to the capturing pin. The layers
-are the routed wires' shares of the bus's length.
+layout of run 10 (``6_final.odb`` of variant ``base_eco``, the ECO layout
+of a clean rebuild of run 09 by ``make signoff``), at SS with the
+functional constraints, propagated clocks and the flow's extraction. The
+slack is the worst setup slack between two consecutive stages of the bus,
+and the delay is the data path of that worst pair, from the launching
+clock pin (or input pin) to the capturing pin. The layers are the routed
+wires' shares of the bus's length. The table is printed by
+``scripts/bus_table.py`` from the report (``build/checks/bus_latency.rpt``).
 
 ====================  ========  =======  ==========  ==========  ======================  =========  ==============================
 Bus                   Stations  Planned  Slack (ps)  Delay (ps)  Worst pair              Wire (mm)  Layers (15% or more)
 ====================  ========  =======  ==========  ==========  ======================  =========  ==============================
-Read request, port 0  1         1        161.3       658.8       source to station 1     12.8       M4 35%, M6 24%, M3 18%
-Read request, port 1  1         1        160.6       669.2       source to station 1     12.8       M4 33%, M6 26%, M3 18%
-Read return, port 0   2         2        400.8       369.8       station 1 to station 2  85.7       M4 31%, M6 26%, M3 19%
-Read return, port 1   2         2        410.7       373.5       station 1 to station 2  87.6       M4 31%, M6 25%, M3 19%
-Update broadcast      1         1        174.1       654.8       source to station 1     100.5      M4 27%, M6 24%, M3 21%
-Beat command          1         1        -5.1        651.9       station 1 to sink       14.8       M4 35%, M6 26%, M3 15%
-Save lanes            2         2        268.5       513.5       station 1 to station 2  150.6      M6 32%, M4 30%, M3 16%
-Restore data          2         2        282.9       453.1       station 1 to station 2  201.7      M6 41%, M4 26%
-Descriptor in         1         1        198.2       229.7       pins to station 1       23.0       M3 36%, M5 28%
-Descriptor out        1         1        247.4       215.5       station 1 to pins       22.3       M6 28%, M3 26%, M5 22%
-Feedthrough           2         2        151.0       272.1       pins to station 1       14.6       M5 51%, M3 21%, M7 20%
-Tag broadcast         0         none     54.6        731.8       source to sink          5.8        M3 43%, M2 30%, M4 25%
+Read request, port 0  1         1        160.0       654.1       source to station 1     12.6       M6 31%, M4 26%, M3 16%
+Read request, port 1  1         1        159.4       668.2       source to station 1     12.5       M6 31%, M4 26%, M2 15%, M3 15%
+Read return, port 0   2         2        424.9       338.7       station 1 to station 2  88.2       M4 31%, M6 25%, M3 19%
+Read return, port 1   2         2        411.6       384.0       station 1 to station 2  89.5       M4 31%, M6 25%, M3 19%
+Update broadcast      1         1        161.6       649.1       source to station 1     93.7       M4 26%, M6 23%, M3 22%, M5 16%
+Beat command          1         1        29.8        626.5       station 1 to sink       14.7       M6 32%, M4 27%
+Save lanes            2         2        307.9       531.1       station 2 to sink       152.3      M4 30%, M6 30%, M3 17%
+Restore data          2         2        286.0       549.1       source to station 1     204.3      M6 34%, M4 28%
+Descriptor in         1         1        83.1        328.3       pins to station 1       36.4       M3 26%, M5 25%, M6 18%, M4 16%
+Descriptor out        1         1        299.8       178.0       station 1 to pins       24.1       M3 26%, M6 25%, M4 19%, M5 19%
+Feedthrough           2         2        151.8       258.7       pins to station 1       14.6       M5 52%, M7 22%, M3 19%
+Tag broadcast         0         none     207.5       570.5       source to sink          7.2        M3 43%, M2 36%, M4 18%
 ====================  ========  =======  ==========  ==========  ======================  =========  ==============================
 
-Every bus has its planned number of stations, and the feedthrough takes
-its required 2 cycles. Every bus but the beat command has positive slack.
-The beat command misses by 5.1 ps, because its merged station in bank 0
-drives the bank decode and the SRAM enable of bank 15 across the strip in
-one cycle. Keeping the 16 station registers apart in synthesis is the fix,
-and it has not been made yet. The slack of the pin-to-register pairs of
-the descriptor input and the feedthrough already includes the 355 ps
-north port budget.
+Every bus has its planned number of stations, every pair of stages has
+positive slack, and the feedthrough takes its required 2 cycles. The
+beat command is the tightest at 29.8 ps (it missed by 5.1 ps in run 08):
+its merged station in bank 0 drives the bank decode and the SRAM address
+of bank 10 across the strip in one cycle. Keeping the 16 station
+registers apart in synthesis would give it more margin, and it has not
+been done. The slack of the pin-to-register pairs of the descriptor input
+and the feedthrough already includes the 355 ps north port budget.
 
 4. Measurement
 ==============

@@ -11,46 +11,60 @@ one flat ASAP7 block at 1.125 GHz (889 ps) with 20 SRAM macros and about
 50,000 cells, built with OpenROAD-flow-scripts and the project's own Tcl
 hooks.
 
-![Routed PSR, run 09](runs/r09_signoff/routing.png)
+![Routed PSR, run 10](runs/r10_signoff/routing.png)
 
-*Routed layout of run 09 (423.36 x 105.84 um): the 8 bank pairs and the 4
-descriptor memories on the macro row, the AXI4 master on the east edge.*
+*Routed layout of run 10 (423.36 x 105.84 um), the ECO layout of run 09:
+the 8 bank pairs and the 4 descriptor memories on the macro row, the AXI4
+master on the east edge.*
 
 ## Status
 
-The block is **not signed off**. Run 09 went from synthesis through scan
-stitching, the clock tree, routing, fill and GDS, and the whole
-`signoff run --record` was made on it (record in `runs/r09_signoff`). It
-ends SIGNOFF OPEN: the rtl and ir checks of run 08 now pass, and slack and
-electrical stay open, each with its figure in `signoff/pending`. A second
-build of the same commit from a fresh clone by `make signoff` gave the
-same final database. The ECO stage (`make eco`) on that layout
-met hold at every corner (+8.0 ps), buffered the scan outputs and cleared
-the SS slew misses, and left setup at -23.8 ps (7 endpoints) and 18 FF
-slew pins up to 327.6 ps (`signoff run --only slack,electrical`). The
-whole record is of run 09 before its ECO, because the whole sign-off run
-on the ECO layout has not been made.
+The block is **not signed off**. Run 10 is a complete `make signoff` from
+a fresh clone: synthesis to GDS (the same final database as run 09), the
+ECO stage, the hand-off views, the whole `signoff run --record` and the
+own checks (record in `runs/r10_signoff`). The clone was made at commit
+f41ed65 and built synthesis to GDS there; its final database is
+byte-identical to run 09's. The clone was then brought forward for the
+ECO stage: f41ed65's ECO was stopped, because a run of it on run 09 had
+shown its faults, 200d381's stopped on a script error after routing, and
+1f83960's ran through. The pending file was updated from that ECO's
+figures before the sign-off stage (f83c099). The flow stages did not run
+again, because their inputs did not change.
+
+Sign-off ends SIGNOFF FAIL: 24 checks passed, and routing, drc and lvs
+failed. Slack, electrical and every own check now pass on the ECO layout.
+The three failures come from two faults of the ECO script, both fixed in
+later commits that no sign-off run has covered yet:
+
+- The ECO wrote its database after `extract_parasitics`, which drops the
+  router's patch rectangles, so the layout has none (22,490 M2
+  minimum-area misses, 22,756 missing V1 enclosures in the deck's sampled
+  windows). Commit 08c8b98 writes the database before the extraction.
+- 13 wire ends lie 6 nm past their paths in the database but not in the
+  GDS. `flow/wire_ends.tcl` (commit 574f41e) drops those pieces; on run
+  10's ECO database it dropped 14, and `signoff run --only lvs` passed on
+  the GDS built from it.
 
 The targets of the statement of work against what has been measured are
 listed below.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 889 ps, slack >= 0 | -41.0 ps setup at SS, 23 endpoints | r09 sign-off |
-| Hold at every corner | slack >= 0 | -11.0 ps at SS, -17.6 ps at FF | r09 sign-off |
-| Static IR drop | <= 2.5% per rail | 2.00% VDD, 2.06% VSS | r09 sign-off |
+| Core clock at SS with OCV | 889 ps, slack >= 0 | +7.8 ps setup at SS | r10 sign-off |
+| Hold at every corner | slack >= 0 | +3.3 ps at FF, +10.4 ps at SS | r10 sign-off |
+| Static IR drop | <= 2.5% per rail | 2.00% VDD, 2.06% VSS | r10 sign-off |
 | Save throughput | >= 1000 beats per kcycle | 1000 | bench `workload` |
 | Restore throughput | >= 1000 beats per kcycle | 1000 | bench `workload` |
 | State read latency, farthest bank | <= 6 cycles | 5 | bench `workload` |
 | Feedthrough latency | exactly 2 cycles | 2 | bench `workload`, bus plan |
-| Cells | about 50,000 | 47,911 synthesized, 62,665 in the final layout | r09 |
+| Cells | about 50,000 | 47,911 synthesized, 62,854 in the final layout | r10 |
 | SRAM macros | 20 | 16 + 4 | r01 |
-| SLVT share | <= 32% | 4.2% of the final cells | r09, `make check-cells` |
+| SLVT share | <= 32% | 4.2% of the final cells | r10, `make check-cells` |
 | Starting utilization | 46% at RTL freeze | 45.9% of the core at the floorplan | freeze |
-| Port registers | within 30 ps of the mean at SS and FF | -36.5 ps at SS (367 registers), within 20.3 ps at FF | r09, `make check-port-skew` |
-| Power at TT, workload | reported | 171.7 mW | r09 sign-off |
-| Bench coverage | 90% lines and branches | 99.8% lines, 99.8% branches | r09 sign-off |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r09 sign-off |
+| Port registers | within 30 ps of the mean at SS and FF | -23.0 ps at SS, -12.4 ps at FF | r10, `make check-port-skew` |
+| Power at TT, workload | reported | 171.8 mW | r10 sign-off |
+| Bench coverage | 90% lines and branches | 99.8% lines, 99.8% branches | r10 sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r10 sign-off |
 
 Sign-off loads each macro with the Liberty power plus the locked
 `power.macro_mw` (7.16 mW for a fakeram_256x64 and 8.69 mW for a
@@ -78,18 +92,18 @@ word per element), which the rtl check needed.
 and compares each with `signoff/pending`. Each has a `-bad` target that
 is seen to fail.
 
-| Check | Target | Run 09 |
+| Check | Target | Run 10 |
 |---|---|---|
 | Scan shift through all 16 chains of the final netlist | `scan-sim` | PASS |
 | No control output unknown after reset (four-state Icarus) | `check-xprop` | PASS |
 | SLVT share, utilization and cell count | `check-cells` | PASS |
 | Pin sides and the feedthrough in the middle third | `check-pins` | PASS |
-| Port-register insertion within 30 ps of the mean, SS and FF | `check-port-skew` | FAIL |
+| Port-register insertion within 30 ps of the mean, SS and FF | `check-port-skew` | PASS |
 | Stations, slack, wire and layers of each long bus | `bus-latency` | PASS |
 
 The SDC sets no clock-path transition limit, so no own clock-slew script
 exists; sign-off's `clocks` check holds clock pins to 60 ps at TT, and
-run 09 passed it.
+run 10 passed it.
 
 ## Tools
 
@@ -114,7 +128,7 @@ The project needs these installed tools:
 | `make place`, `make cts` | Synthesis to placement, then the clock tree (ORFS stages, databases under `build/flow`) |
 | `make report-place` | Placed timing, cell count, Vt share and utilization |
 | `make final` | The flow through fill and GDS in variant `base` |
-| `make eco` | Repair of slew, setup, hold and scan output buffers on the routed block of variant `base`, rerouting only the changed nets, then fill and GDS in variant `base_eco` |
+| `make eco` | On the routed block of variant `base`: a pad on early port-register ribs, useful skew for failing launch registers, slew, setup and hold repair and scan output buffers; then a detailed route of the whole block from the updated guides, the wire-end pass (`flow/wire_ends.tcl`), fill and GDS in variant `base_eco` |
 | `make views` | The hand-off views of `base_eco` in `build/views`: GDS, abstract LEF, netlists, SPEF, SDC, and Liberty at SS and FF |
 | `make checks` | The own checks against `signoff/pending` |
 | `make signoff` | Everything from a clean checkout to GDS, the ECO, the views, `signoff run` on `base_eco` and the own checks |
