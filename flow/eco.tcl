@@ -277,8 +277,8 @@ set route_attempts 4
 
 define_process_corner -ext_model_index 0 X
 
-# Each round ends in a detailed route of the whole block (about 50 minutes
-# at 8 threads), so the ECO makes one
+# Each round ends in a detailed route of the whole block (40 minutes at 8
+# threads on run 09), so the ECO makes one
 set rounds 1
 
 for {set round 1} {$round <= $rounds} {incr round} {

@@ -3,9 +3,10 @@
 # ============================================================================
 #
 # Run by make eco on the ECO's routed database (5_2_route.odb of variant
-# PSR_VARIANT_eco), which it writes back. Read in the ECO's own session
-# after detailed routing, the wires showed none of these pieces; the same
-# wires read from the written database showed 14 on run 09.
+# PSR_VARIANT_eco), which it writes back. On run 09 the database that the
+# ECO wrote after extract_parasitics held 14 such pieces, while the ECO's
+# session had seen none after routing; the database written before the
+# extraction (commit 08c8b98) held none. The pass stays as a guard.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc

@@ -32,9 +32,11 @@ r09 second pass      global route  +20.1      0          -24.4     0         n/r
 r09 second pass      sign-off      -41.0      n/r        -17.6     0         0    9,780       r09_signoff/README
 r10 ECO of run 09    ECO routed    +7.8       n/r        +3.3      0         0    n/r         r10_signoff/README
 r10 ECO of run 09    sign-off      +7.8       n/r        +3.3      0         0    9,803       r10_signoff/README
+r10 fixed ECO        5 checks      +7.8       n/r        +3.3      0         0    n/r         r10_signoff/README
 ===================  ============  =========  =========  ========  ========  ===  ==========  ==================
 
 Hold is negative at placement because the tree and hold repair come
 later. Run 10's DRC count is the router's own. Sign-off's routing and drc
 checks failed on run 10, because the ECO's database had lost its patch
-rectangles (``r10_signoff/README``). Run 05 starts from the placement of run 04. Synthesis cell counts are in the r01 record.
+rectangles; routing, drc, lvs, slack and electrical passed on the fixed
+ECO of commit 08c8b98 (``r10_signoff/README``). Run 05 starts from the placement of run 04. Synthesis cell counts are in the r01 record.

@@ -32,18 +32,23 @@ figures before the sign-off stage (f83c099). The flow stages did not run
 again, because their inputs did not change.
 
 Sign-off ends SIGNOFF FAIL: 24 checks passed, and routing, drc and lvs
-failed. Slack, electrical and every own check now pass on the ECO layout.
-The three failures come from two faults of the ECO script, both fixed in
-later commits that no sign-off run has covered yet:
+failed. Slack, electrical and every own check pass on the ECO layout.
+The three failures came from two faults of the ECO script, fixed in later
+commits:
 
 - The ECO wrote its database after `extract_parasitics`, which drops the
-  router's patch rectangles, so the layout has none (22,490 M2
+  router's patch rectangles, so the layout had none (22,490 M2
   minimum-area misses, 22,756 missing V1 enclosures in the deck's sampled
   windows). Commit 08c8b98 writes the database before the extraction.
-- 13 wire ends lie 6 nm past their paths in the database but not in the
-  GDS. `flow/wire_ends.tcl` (commit 574f41e) drops those pieces; on run
-  10's ECO database it dropped 14, and `signoff run --only lvs` passed on
-  the GDS built from it.
+- 13 wire ends lay 6 nm past their paths in the database but not in the
+  GDS. `flow/wire_ends.tcl` (commit 574f41e) drops such pieces.
+
+The fixed ECO (commit 08c8b98, `make eco PSR_VARIANT=r09`, variant
+`r09_eco`) on the same run 09 database read the same slacks, and
+`signoff run --only routing,lvs,drc,slack,electrical` passed all five on
+it (`runs/r10_signoff/signoff_eco_fixed.txt`). The other checks of the
+whole run were not repeated on that layout, and no single uninterrupted
+`make signoff` at one commit has been run with the fixed ECO.
 
 The targets of the statement of work against what has been measured are
 listed below.
