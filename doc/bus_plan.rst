@@ -119,8 +119,8 @@ select of all 16 stations.
 ===================
 
 The figures below were measured by ``make bus-latency`` on the routed
-layout of run 10 (``6_final.odb`` of variant ``base_eco``, the ECO layout
-of a clean rebuild of run 09 by ``make signoff``), at SS with the
+layout of run 11 (``6_final.odb`` of variant ``base_eco``, written by one
+uninterrupted ``make signoff`` from a fresh clone), at SS with the
 functional constraints, propagated clocks and the flow's extraction. The
 slack is the worst setup slack between two consecutive stages of the bus,
 and the delay is the data path of that worst pair, from the launching

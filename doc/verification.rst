@@ -108,11 +108,12 @@ figure on a full 576-beat image that the bench writes into the slave.
 5. Coverage and mutants
 =======================
 
-Coverage over all runs is 99.8% of lines (1,188 of 1,190) and 99.5% of
-branches (418 of 420). ``signoff`` caught 27 of 30 mutants over all modules
-and 18 of 20 in control logic. The survivors and the reasons they stand
-are listed below. Each was studied, and none is visible at the ports
-under the specification.
+Coverage over all runs is 99.8% of lines (1,179 of 1,181) and 99.8% of
+branches (421 of 422) in run 11's sign-off. ``signoff`` caught 27 of 30
+mutants over all modules and 18 of 20 in control logic in the same run.
+The survivors and the reasons they stand are listed below. Each was
+traced in the RTL, and none was found visible at the ports under the
+specification; this is reasoned, and no proof of it was made.
 
 ========  ==========================================  ==========================================================
 Mutant    Change                                      Why no test shows it

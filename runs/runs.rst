@@ -10,8 +10,9 @@ and hold are at the slow (SS) and fast (FF) corners, in ps, from the
 flow's own timer with ideal clocks and placement parasitics until a clock
 tree exists. Area is the standard-cell area without macros, taps or fill.
 Overflow and DRC count need a global and a detailed route (n/r where a
-run did not reach one). Runs 08, 09 and 10 each have a whole sign-off
-run, and ``runs/signoff.csv`` holds the figures of run 10's.
+run did not reach one). Runs 08, 09, 10 and 11 each have a whole
+sign-off run, and ``runs/signoff.csv`` holds the figures of run 11's,
+which equal run 10's.
 
 ===================  ============  =========  =========  ========  ========  ===  ==========  ==================
 Run                  Stage         Setup WNS  Setup TNS  Hold WNS  Overflow  DRC  Area (um2)  Record
@@ -33,10 +34,14 @@ r09 second pass      sign-off      -41.0      n/r        -17.6     0         0  
 r10 ECO of run 09    ECO routed    +7.8       n/r        +3.3      0         0    n/r         r10_signoff/README
 r10 ECO of run 09    sign-off      +7.8       n/r        +3.3      0         0    9,803       r10_signoff/README
 r10 fixed ECO        5 checks      +7.8       n/r        +3.3      0         0    n/r         r10_signoff/README
+r11 make signoff     sign-off      +7.8       n/r        +3.3      0         0    9,803       r11_signoff/README
 ===================  ============  =========  =========  ========  ========  ===  ==========  ==================
 
 Hold is negative at placement because the tree and hold repair come
 later. Run 10's DRC count is the router's own. Sign-off's routing and drc
 checks failed on run 10, because the ECO's database had lost its patch
 rectangles; routing, drc, lvs, slack and electrical passed on the fixed
-ECO of commit 08c8b98 (``r10_signoff/README``). Run 05 starts from the placement of run 04. Synthesis cell counts are in the r01 record.
+ECO of commit 08c8b98 (``r10_signoff/README``). Run 11 is one
+uninterrupted ``make signoff`` from a fresh clone at commit 239485c, and
+its sign-off passed (``r11_signoff/README``). Run 05 starts from the
+placement of run 04. Synthesis cell counts are in the r01 record.

@@ -11,65 +11,57 @@ one flat ASAP7 block at 1.125 GHz (889 ps) with 20 SRAM macros and about
 50,000 cells, built with OpenROAD-flow-scripts and the project's own Tcl
 hooks.
 
-![Routed PSR, run 10](runs/r10_signoff/routing.png)
+![Routed PSR, run 11](runs/r11_signoff/routing.png)
 
-*Routed layout of run 10 (423.36 x 105.84 um), the ECO layout of run 09:
+*Routed layout of run 11 (423.36 x 105.84 um), the signed-off ECO layout:
 the 8 bank pairs and the 4 descriptor memories on the macro row, the AXI4
 master on the east edge.*
 
 ## Status
 
-The block is **not signed off**. Run 10 is a complete `make signoff` from
-a fresh clone: synthesis to GDS (the same final database as run 09), the
-ECO stage, the hand-off views, the whole `signoff run --record` and the
-own checks (record in `runs/r10_signoff`). The clone was made at commit
-f41ed65 and built synthesis to GDS there; its final database is
-byte-identical to run 09's. The clone was then brought forward for the
-ECO stage: f41ed65's ECO was stopped, because a run of it on run 09 had
-shown its faults, 200d381's stopped on a script error after routing, and
-1f83960's ran through. The pending file was updated from that ECO's
-figures before the sign-off stage (f83c099). The flow stages did not run
-again, because their inputs did not change.
+The block is **signed off**: run 11, one uninterrupted
+`make signoff SIGNOFF_FLAGS=--record` from a fresh clone at commit
+239485c, ended SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt,
+levels, faults and record not applicable) and `own checks: PASS`, exit
+status 0, in 3 h 15 min at 8 threads. It ran synthesis to GDS, the ECO
+stage, the hand-off views, `signoff run --record` and the own checks,
+with no stage brought forward or repeated (record in `runs/r11_signoff`,
+worst paths in `runs/r11_signoff/worst_paths.txt`). Its `6_final.odb`
+files are byte-identical to run 09's (before the ECO) and to the fixed
+ECO's of run 10's record (after it).
 
-Sign-off ends SIGNOFF FAIL: 24 checks passed, and routing, drc and lvs
-failed. Slack, electrical and every own check pass on the ECO layout.
-The three failures came from two faults of the ECO script, fixed in later
-commits:
+The sign-off command's own notes say what its checks leave out, and they
+are listed in the run's record, section 4: ASAP7 has no LVS deck (the
+GDS is traced to the cells' pins), the DRC deck runs on 95 of 473
+windows, 14 of 45,388 RTL-to-netlist compare points rest on random
+simulation, and macro timing and power are estimates. One item stays
+open in `signoff/pending` (macro-power, below).
 
-- The ECO wrote its database after `extract_parasitics`, which drops the
-  router's patch rectangles, so the layout had none (22,490 M2
-  minimum-area misses, 22,756 missing V1 enclosures in the deck's sampled
-  windows). Commit 08c8b98 writes the database before the extraction.
-- 13 wire ends lay 6 nm past their paths in the database but not in the
-  GDS. `flow/wire_ends.tcl` (commit 574f41e) drops such pieces.
-
-The fixed ECO (commit 08c8b98, `make eco PSR_VARIANT=r09`, variant
-`r09_eco`) on the same run 09 database read the same slacks, and
-`signoff run --only routing,lvs,drc,slack,electrical` passed all five on
-it (`runs/r10_signoff/signoff_eco_fixed.txt`). The other checks of the
-whole run were not repeated on that layout, and no single uninterrupted
-`make signoff` at one commit has been run with the fixed ECO.
+Run 10 (`runs/r10_signoff`) was the first complete `make signoff`, but
+with the clone brought forward between stages; it failed routing, drc
+and lvs on two faults of the ECO script, fixed in commits 08c8b98 and
+574f41e.
 
 The targets of the statement of work against what has been measured are
 listed below.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 889 ps, slack >= 0 | +7.8 ps setup at SS | r10 sign-off |
-| Hold at every corner | slack >= 0 | +3.3 ps at FF, +10.4 ps at SS | r10 sign-off |
-| Static IR drop | <= 2.5% per rail | 2.00% VDD, 2.06% VSS | r10 sign-off |
+| Core clock at SS with OCV | 889 ps, slack >= 0 | +7.8 ps setup at SS | r11 sign-off |
+| Hold at every corner | slack >= 0 | +3.3 ps at FF, +9.7 ps at TT, +10.4 ps at SS | r11 sign-off |
+| Static IR drop | <= 2.5% per rail | 2.00% VDD, 2.06% VSS | r11 sign-off |
 | Save throughput | >= 1000 beats per kcycle | 1000 | bench `workload` |
 | Restore throughput | >= 1000 beats per kcycle | 1000 | bench `workload` |
 | State read latency, farthest bank | <= 6 cycles | 5 | bench `workload` |
 | Feedthrough latency | exactly 2 cycles | 2 | bench `workload`, bus plan |
-| Cells | about 50,000 | 47,911 synthesized, 62,854 in the final layout | r10 |
+| Cells | about 50,000 | 47,911 synthesized, 62,854 in the final layout | r11 |
 | SRAM macros | 20 | 16 + 4 | r01 |
-| SLVT share | <= 32% | 4.2% of the final cells | r10, `make check-cells` |
+| SLVT share | <= 32% | 4.2% of the final cells | r11, `make check-cells` |
 | Starting utilization | 46% at RTL freeze | 45.9% of the core at the floorplan | freeze |
-| Port registers | within 30 ps of the mean at SS and FF | -23.0 ps at SS, -12.4 ps at FF | r10, `make check-port-skew` |
-| Power at TT, workload | reported | 171.8 mW | r10 sign-off |
-| Bench coverage | 90% lines and branches | 99.8% lines, 99.8% branches | r10 sign-off |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r10 sign-off |
+| Port registers | within 30 ps of the mean at SS and FF | -23.0 ps at SS, -12.4 ps at FF | r11, `make check-port-skew` |
+| Power at TT, workload | reported | 171.8 mW | r11 sign-off |
+| Bench coverage | 90% lines and branches | 99.8% lines, 99.8% branches | r11 sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r11 sign-off |
 
 Sign-off loads each macro with the Liberty power plus the locked
 `power.macro_mw` (7.16 mW for a fakeram_256x64 and 8.69 mW for a
@@ -97,7 +89,7 @@ word per element), which the rtl check needed.
 and compares each with `signoff/pending`. Each has a `-bad` target that
 is seen to fail.
 
-| Check | Target | Run 10 |
+| Check | Target | Run 11 |
 |---|---|---|
 | Scan shift through all 16 chains of the final netlist | `scan-sim` | PASS |
 | No control output unknown after reset (four-state Icarus) | `check-xprop` | PASS |
@@ -108,7 +100,7 @@ is seen to fail.
 
 The SDC sets no clock-path transition limit, so no own clock-slew script
 exists; sign-off's `clocks` check holds clock pins to 60 ps at TT, and
-run 10 passed it.
+run 11 passed it (59.1 ps).
 
 ## Tools
 
@@ -148,5 +140,7 @@ The project needs these installed tools:
 - `doc/pin_order.rst`: the pin order of every edge.
 - `doc/bus_plan.rst`: the long buses, their stations, layers and latency.
 - `doc/design_review.rst`: the review table.
+- `doc/verification.rst`: the verification plan, its figures, the
+  surviving mutants and the known weaknesses.
 - `doc/protocol_model.rst`: the Murphi models and their results.
 - `runs/`: the run table and a record of each run that decided something.
