@@ -70,7 +70,6 @@ include scripts/checks_design.mk
 include scripts/checks_timing.mk
 include scripts/cell_breakdown.mk
 include scripts/checks_views.mk
-include scripts/checks_power.mk
 
 .PHONY: checks power-sources
 

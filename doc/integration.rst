@@ -126,16 +126,13 @@ VSS   10      4.108 to 392.908          43.2       As VDD               As VDD
 
 Each macro is loaded with its Liberty power plus the specification's
 adder, 4.0 mW per ``fakeram_256x64`` and 6.19 mW per
-``fakeregfile_128x64``. At these loads the own check ``make check-ir``
-read 111.2 mW at TT for the workload and a drop of 1.34% on VDD (9.35 mV)
-and 1.35% on VSS (9.42 mV) in run 13, worst at the descriptor memory
-``u_queue.g_rf[1]``, against 2.5%. The drop of the chip's grid down to
-these points adds to it. Where the specification's 2.5% covers both
-levels, the chip's grid is left 1.16% on VDD and 1.15% on VSS. The
-sign-off command's own IR check cannot run at these loads (its power and
-ir items are open as ``tool:`` rows), and at its earlier loads of 7.16
-and 8.69 mW per macro it read 2.00% and 2.06% on run 11. A feed with
-fewer or more distant points has not been analyzed.
+``fakeregfile_128x64``. At these loads sign-off's ``power`` and ``ir``
+checks read 111.2 mW at TT for the workload and a drop of 1.42% on VDD
+(9.92 mV) and 1.45% on VSS (10.2 mV) on run 13's layout, worst at the
+descriptor memory ``u_queue.g_rf[1]``, against 2.5%. The drop of the
+chip's grid down to these points adds to it. Where the specification's
+2.5% covers both levels, the chip's grid is left 1.08% on VDD and 1.05%
+on VSS. A feed with fewer or more distant points has not been analyzed.
 
 4. Clocks
 =========

@@ -508,9 +508,6 @@ higher load. The 88.8 mW of the macros sit in the macro row at about
 5.8 W/mm2, so the current is carried up through M6 and M7 over the row to
 feed points on M9 in two rows no more than 50 um apart.
 
-At these loads the own check ``make check-ir`` read 111.2 mW at TT for the
-workload and a drop of 1.34% on VDD and 1.35% on VSS on the final layout of
-run 13, the release run. The sign-off command's power and IR checks cannot
-run with an adder of zero, so they stay open in ``signoff/pending``. At its
-earlier loads of 7.16 and 8.69 mW per macro, run 11's sign-off read 2.00%
-and 2.06%.
+At these loads sign-off's power and IR checks read 111.2 mW at TT for the
+workload and a drop of 1.42% on VDD and 1.45% on VSS on the final layout
+of run 13, worst at the descriptor memory ``u_queue.g_rf[1]``.

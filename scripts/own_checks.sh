@@ -24,7 +24,6 @@ cells         check-cells
 pins          check-pins
 port-skew     check-port-skew
 bus-latency   bus-latency
-ir            check-ir
 views-timing  check-views-timing
 views-pins    check-views-pins
 "

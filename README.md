@@ -19,34 +19,30 @@ AXI4 master at the east edge. Drawn by `make picture`.*
 
 ## Status
 
-Release 1.0 is commit 5c6b538 (section Release 1.0 below). Run 13, the
-release run, one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from
-a fresh clone of that commit, ended **SIGNOFF OPEN**: 27 checks passed,
-and the two that did not are the sign-off command's `power` and `ir`,
-which stop on the specification's macro power adder of 0.0 mW for the
-register file ("must be a macro of the layout, with a power above zero").
-They are listed in `signoff/pending` as `tool:` rows, so **the block is
-not signed off**. The own check `check-ir` stands in for them and passed,
-as did the other eight own checks. Every timing, slew, area and coverage
-figure equals those of run 11, which ended SIGNOFF PASS at the earlier
-macro loads, and of run 12 (records in `runs/r13_signoff` and
-`runs/r12_signoff`). The run took 2 h 35 min at 8 threads.
+Release 1.0.1 keeps the layout of release 1.0 and is analyzed with the
+corrected macro power limits (section Release 1.0.1 below). The limits
+file no longer lists an adder for the register file, which sign-off's
+`power` and `ir` checks refused at 0.0 mW, so both checks now measure the
+block themselves and `signoff/pending` is empty. Its release run is run 14,
+one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from a fresh clone
+of the release commit (record in `runs/r14_signoff`).
 
 The sign-off command's own notes say what its checks leave out, listed in
-the run's record, section 7: ASAP7 has no LVS deck (the GDS is traced to
+the run's record: ASAP7 has no LVS deck (the GDS is traced to
 the cells' pins), the DRC deck runs on 95 of 473 windows per draw
 (266 windows with eight more draws, all clean), 14 of 45,388
 RTL-to-netlist compare points rest on random simulation, and macro timing
 and power are estimates.
 
 The targets of the PSR Design Plan against what run 13 measured are listed
-below.
+below. The power and drop rows come from sign-off's `power` and `ir` checks
+on run 13's layout with the corrected limits.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock at SS with OCV | 889 ps, slack >= 0 | +7.8 ps setup at SS | r13 sign-off |
 | Hold at every corner | slack >= 0 | +3.3 ps at FF, +9.7 ps at TT, +10.4 ps at SS | r13 sign-off |
-| Static IR drop | <= 2.5% per rail | 1.34% VDD, 1.35% VSS | r13, `make check-ir` |
+| Static IR drop | <= 2.5% per rail | 1.42% VDD, 1.45% VSS (9.92 and 10.2 mV at `u_queue.g_rf[1]`) | r13 layout, sign-off `ir` |
 | Save throughput | >= 1000 beats per kcycle | 1000 | bench `workload`, r13 sign-off |
 | Restore throughput | >= 1000 beats per kcycle | 1000 | bench `workload`, r13 sign-off |
 | State read latency, farthest bank | <= 6 cycles | 5 | bench `workload`, r13 sign-off |
@@ -57,7 +53,7 @@ below.
 | SLVT share | <= 32% | 4.2% of the final cells | r13, `make check-cells` |
 | Starting utilization | 46% at RTL freeze | 45.9% of the core at the floorplan | freeze |
 | Port registers | within 30 ps of the mean at SS and FF | -23.0 ps at SS, -12.4 ps at FF | r13, `make check-port-skew` |
-| Power at TT, workload | reported | 111.2 mW, 88.7 mW of it in the macros | r13, `make check-ir` |
+| Power at TT, workload | reported | 111.2 mW, 88.7 mW of it in the macros | r13 layout, sign-off `power` |
 | Bench coverage | 90% lines and branches | 99.8% lines, 99.8% branches | r13 sign-off |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20; the four survivors proved equivalent | r13 sign-off, `make mutant-proofs` |
 
@@ -65,8 +61,7 @@ The static drop and the power are analyzed with each macro at its Liberty
 power plus the specification's adder: 4.0 mW per `fakeram_256x64` (3.16
 mW and 0.84 mW more) and 6.19 mW per `fakeregfile_128x64`, whose Liberty
 power alone is above the specification's 2.5 mW and which is therefore
-analyzed at the higher load (PSR Design Plan, section 7). Run 11's
-sign-off read 2.00% and 2.06% at its earlier loads of 7.16 and 8.69 mW.
+analyzed at the higher load (PSR Design Plan, section 7).
 
 ## Thinnest margins
 
@@ -84,52 +79,43 @@ change was made for them.
 
 Both worst paths are printed in `runs/r13_signoff/worst_paths.txt`.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit 5c6b538. Run 13, one uninterrupted
-`make signoff SIGNOFF_FLAGS=--record` from a fresh clone of that commit
-with an empty `build/`, made the figures of the targets table above, of
-the thinnest margins and of the own checks (record in `runs/r13_signoff`,
-with a before-and-after table against runs 11 and 12).
-The block is **not signed off**: run 13 ended SIGNOFF OPEN, and
-`signoff run signoff/psr.toml --release` on its layout fails, because the
-sign-off command's `power` and `ir` checks refuse the specification's
-macro power adder of 0.0 mW for the register file. Both stay open in
-`signoff/pending` as `tool:` rows, and the own check `check-ir` stands in
-for them.
+Release 1.0.1 is the commit that added this section. It holds the layout of release 1.0
+unchanged and is signed off against the corrected limits file.
 
 What is closed at this commit:
 
-- Function: all 9 bench runs pass (sign-off's bench check, 13 of 13
-  items), with 99.8% of lines and branches covered and 28 of 30 mutants
-  and 18 of 20 control mutants killed; the four survivors
-  are proved equivalent at the block's outputs by `make mutant-proofs`
-  (outside CI). Both protocol models pass (`make model`, outside CI).
+- Function: all 9 bench runs pass (sign-off's bench check), with 99.8% of
+  lines and branches covered and 28 of 30 mutants and 18 of 20 control
+  mutants killed. The four survivors are proved equivalent at the block's
+  outputs by `make mutant-proofs` (outside CI). Both protocol models pass
+  (`make model`, outside CI).
 - Timing: setup, hold, recovery and removal slack at SS, TT and FF in the
   functional and shift modes, clock pin slew and port-register skew, data
   slew and load, all passed by sign-off on the routed layout with its own
   extraction.
+- Power and static drop: measured by sign-off's `power` and `ir` checks on
+  the workload, with each macro at its Liberty power plus the
+  specification's adder.
 - Layout: every net routed without opens or shorts, the GDS equal to the
   database, no marker outside the stock-block rules in the DRC windows
   drawn, and every pin and port on its net in the traced GDS.
 - Hand-off: `make views` builds the GDS, abstract LEF, both netlists, SPEF,
-  SDC per mode and Liberty at SS and FF; the models and the abstract are
+  SDC per mode and Liberty at SS and FF. The models and the abstract are
   checked against the layout (`check-views-timing`, `check-views-pins`),
   and the committed `views/psr.lef` is held current by sign-off.
 
 What stays open or unchecked:
 
-- Power and static drop are not measured by the sign-off command (above).
-  The own check's figures differ from the command's method in the M8 and
-  M9 resistance, the parasitics and the constraints it reads.
 - LVS is a trace of the GDS's metal and vias to the cells' pins. ASAP7 has
   no LVS deck, no device is extracted, and the macros are black boxes.
 - DRC ran on sampled windows only: 266 of the die's 473 windows of
-  about 10 um with the sign-off draw and eight further draws, all clean
-  outside the stock-block rules; 207 windows, most of them on the macro
-  row and at the west end, were never checked.
-- Every timing and power figure through the 20 macros is an estimate:
-  their Liberty views are typical only, their layout is empty, and one set
+  about 10 um with the sign-off draw and eight further draws on run 13's
+  layout, all clean outside the stock-block rules. 207 windows, most of
+  them on the macro row and at the west end, were never checked.
+- Every timing and power figure through the 20 macros is an estimate.
+  Their Liberty views are typical only, their layout is empty, and one set
   of RC rules serves both corners.
 - No ATPG: the 16 scan chains are shifted in simulation of the final
   netlist (`make scan-sim`), but no capture mode is constrained, no
@@ -137,11 +123,18 @@ What stays open or unchecked:
 - 14 of 45,388 RTL-to-netlist compare points rest on random simulation,
   not a proof, and the comparison holds only with `scan_en` and
   `test_mode` at 0.
-- The thinnest margins (table above): setup +7.8 ps at SS, hold +3.3 ps at
-  FF, clock pin slew 59.1 of 60 ps at TT and data slew 310.7 of 320 ps at
-  FF. Hold at FF is below the 4 to 6 ps by which flat timing of a top has
-  been seen to read hold inside an ASAP7 block worse than the block alone,
-  so the top should time the block flat with its SPEF.
+- The thinnest margins (section above): setup +7.8 ps at SS, hold +3.3 ps
+  at FF, clock pin slew 59.1 of 60 ps at TT and data slew 310.7 of 320 ps
+  at FF.
+
+## Release 1.0
+
+Release 1.0 is commit 5c6b538, with run 13 as its release run
+(`runs/r13_signoff`). It was not signed off. The limits file of that
+commit listed a macro power adder of 0.0 mW for the register file, and
+sign-off's `power` and `ir` checks accept an adder only above zero, so
+both stopped before they measured anything. The fault was the limits
+file's figure, not the command. Every other check passed.
 
 ## RTL freeze
 
@@ -172,19 +165,12 @@ is seen to fail.
 | Pin sides and the feedthrough in the middle third | `check-pins` | PASS |
 | Port-register insertion within 30 ps of the mean, SS and FF | `check-port-skew` | PASS |
 | Stations, slack, wire and layers of each long bus | `bus-latency` | PASS |
-| Workload power and static drop at the specification's macro loads, in place of sign-off's power and ir | `check-ir` | PASS |
 | Liberty models at SS and FF against the flat layout's port slack, within 20 ps | `check-views-timing` | PASS |
 | Abstract pins equal to the database's | `check-views-pins` | PASS |
 
 The SDC sets no clock-path transition limit, so no own clock-slew script
 exists; sign-off's `clocks` check holds clock pins to 60 ps at TT, and
 run 13 passed it (59.1 ps).
-
-`check-ir` differs from sign-off's method in three stated ways: it takes
-the layer resistance of the flow's own RC table (M8 and M9 at 0.336 and
-0.356 ohm per square, where sign-off uses 0.401), the flow's SPEF, and
-the whole functional SDC. At run 11's loads it read 1.88% and 1.90%
-where sign-off read 2.00% and 2.06%.
 
 ## Tools
 
