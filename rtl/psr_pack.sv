@@ -30,6 +30,7 @@ module psr_pack #(
 
   localparam int WORDS   = (DESC_SLOTS >= 128) ? 4 : 2;
   localparam int ENTRIES = 8;
+  localparam int LANES   = 8;
 
   // --------------------------------------------------------------------------
   // Beat control delay
@@ -132,7 +133,6 @@ module psr_pack #(
   // The sequencer holds one credit per entry, so a write never finds the
   // buffer full.
   logic [2:0]   write_pointer_q;
-  logic [2:0]   read_pointer_q;
   logic [3:0]   fill_q;
   logic [512:0] entry_data [ENTRIES];
   logic         pop;
@@ -142,12 +142,10 @@ module psr_pack #(
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer_q <= '0;
-      read_pointer_q  <= '0;
       fill_q          <= '0;
       beat_pop_pulse  <= 1'b0;
     end else begin
       write_pointer_q <= write_pointer_q + 3'(capture_valid_q);
-      read_pointer_q  <= read_pointer_q + 3'(pop);
       fill_q          <= fill_q + 4'(capture_valid_q) - 4'(pop);
       beat_pop_pulse  <= pop;
     end
@@ -172,7 +170,51 @@ module psr_pack #(
   end
 
   assign w_push = pop;
-  assign w_data = entry_data[read_pointer_q][511:0];
-  assign w_last = entry_data[read_pointer_q][512];
+
+  // --------------------------------------------------------------------------
+  // Entry select
+  // --------------------------------------------------------------------------
+
+  // One select register for all 513 W bits needs a deep buffer tree. Each
+  // 64-bit lane and w_last therefore get their own one-hot copy of the read
+  // pointer, which keep holds apart through synthesis.
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    (* keep *) logic [ENTRIES-1:0] entry_select_q;
+    logic [63:0] lane_data;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        entry_select_q <= ENTRIES'(1);
+      end else if (pop) begin
+        entry_select_q <= {entry_select_q[ENTRIES-2:0], entry_select_q[ENTRIES-1]};
+      end
+    end
+
+    always_comb begin
+      lane_data = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        lane_data = lane_data | (entry_data[e][64*l +: 64] & {64{entry_select_q[e]}});
+      end
+    end
+
+    assign w_data[64*l +: 64] = lane_data;
+  end
+
+  (* keep *) logic [ENTRIES-1:0] last_entry_select_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_entry_select_q <= ENTRIES'(1);
+    end else if (pop) begin
+      last_entry_select_q <= {last_entry_select_q[ENTRIES-2:0], last_entry_select_q[ENTRIES-1]};
+    end
+  end
+
+  always_comb begin
+    w_last = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      w_last = w_last | (entry_data[e][512] & last_entry_select_q[e]);
+    end
+  end
 
 endmodule
