@@ -17,3 +17,35 @@ mutant-proofs:
 mutant-proofs-bad:
 	mkdir -p build/formal
 	set -o pipefail; formal/mutant_proofs.sh bad 2>&1 | tee build/formal/mutant-proofs-bad.log
+
+# ----------------------------------------------------------------------------
+# Pack unit against its frozen RTL
+# ----------------------------------------------------------------------------
+
+# Release 1.0.1, the last commit before the entry select copies
+PACK_FROZEN := d488d84
+
+.PHONY: pack-equiv pack-equiv-bad pack-frozen
+
+pack-frozen:
+	mkdir -p build/formal/pack_frozen
+	git show $(PACK_FROZEN):rtl/psr_pack.sv > build/formal/pack_frozen/psr_pack.sv
+
+pack-equiv: pack-frozen
+	cd formal && sby -f -d ../build/formal/pack_equiv pack_equiv.sby equal
+
+# Must fail: the w_last copy of the entry select is held, so w_last stays on
+# entry 0, and the miter must give a counterexample. Any other outcome, a
+# proof or an error included, leaves the target passing.
+pack-equiv-bad: pack-frozen
+	mkdir -p build/formal/pack_broken
+	sed 's/last_entry_select_q <= {last_entry_select_q.*;/last_entry_select_q <= last_entry_select_q;/' rtl/psr_pack.sv > build/formal/pack_broken/psr_pack.sv
+	@if [[ $$(diff rtl/psr_pack.sv build/formal/pack_broken/psr_pack.sv | grep -c '^>') != 1 ]]; then \
+	  echo "pack-equiv-bad: the broken copy does not differ in exactly one line"; \
+	elif (cd formal && sby -f -d ../build/formal/pack_equiv_broken pack_equiv.sby broken); then \
+	  echo "pack-equiv-bad: the miter proved the broken copy equal"; \
+	elif [[ $$(cat build/formal/pack_equiv_broken/status 2>/dev/null) == FAIL* ]]; then \
+	  echo "pack-equiv-bad: FAIL as expected, counterexample in build/formal/pack_equiv_broken/engine_0"; exit 1; \
+	else \
+	  echo "pack-equiv-bad: the miter gave no counterexample on the broken copy"; \
+	fi
