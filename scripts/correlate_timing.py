@@ -367,7 +367,8 @@ def main():
             clock_skew = [split[end]["launch clock"] + split[end]["capture clock"] for end in endpoints]
             say(f"{'clock, launch and capture':32s} {statistics.fmean(clock_skew):+8.2f}")
             same_start = [end for end in endpoints if report[end]["start"] == reference[end]["start"]]
-            clocks = [clock_split(report[end], reference[end], sign) for end in same_start]
+            clocks = [clock_split(report[end], reference[end], sign) if end in same_start
+                      else dict.fromkeys(("port reference", "trunk", "tree"), 0.0) for end in endpoints]
             for part in ("port reference", "trunk", "tree"):
                 values = [entry[part] for entry in clocks]
                 say(f"{'  of it, ' + part:32s} {statistics.fmean(values):+8.2f} {statistics.fmean(abs(v) for v in values):9.2f} "
