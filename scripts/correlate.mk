@@ -105,10 +105,10 @@ layer-rc-layers:
 	$(PSR_CORR_ORFS) CORNERS=slow RUN_SCRIPT=$(PSR_ROOT)/scripts/estimate_layers.tcl RUN_LOG_NAME_STEM=layers \
 	  PSR_LAYERS_ODB=$(PSR_CORR_RESULTS)/5_1_grt.odb PSR_LAYERS_OUT=$(PSR_CORR_LAYERS) run
 
-# Rewrites the generated block of flow/layer_rc.tcl from the flow's own
+# Rewrites the generated block of flow/layer_rc_fit.tcl from the flow's own
 # extraction of the finished layout and the unit estimates above
 layer-rc-fit:
 	$(PYTHON) $(PSR_ROOT)/scripts/fit_layer_rc.py --rules $(PSR_CORR_RULES) \
 	  --platform $(FLOW_HOME)/platforms/asap7/setRC.tcl \
 	  --def $(PSR_CORR_RESULTS)/6_final.def --spef $(PSR_CORR_RESULTS)/6_final.spef \
-	  --layers $(PSR_CORR_LAYERS) --target $(PSR_ROOT)/flow/layer_rc.tcl
+	  --layers $(PSR_CORR_LAYERS) --target $(PSR_ROOT)/flow/layer_rc_fit.tcl

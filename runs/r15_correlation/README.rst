@@ -172,7 +172,7 @@ on average.
 ===============
 
 ``scripts/fit_layer_rc.py`` writes the generated block of
-``flow/layer_rc.tcl`` (``make -f scripts/correlate.mk layer-rc-layers
+``flow/layer_rc_fit.tcl`` (``make -f scripts/correlate.mk layer-rc-layers
 layer-rc-fit``). It times the global route estimate of ``5_1_grt.odb``
 with unit RC on one layer at a time (``scripts/estimate_layers.tcl``),
 which gives each connection's wire per layer in the estimate's own route,
@@ -277,7 +277,12 @@ routing, would remove the largest single error. It was not tried.
 6. Not checked
 ==============
 
-- The fitted ``flow/layer_rc.tcl`` was not run through the flow. It
+- The fitted values were not adopted. The flow still reads the platform's
+  values through ``flow/layer_rc.tcl``, because on these endpoints the
+  fitted set reads setup and hold 3.4 and 2.5 ps further on the optimistic
+  side, which the flow's repair at global route would then leave unrepaired.
+  The fitted set is kept as ``flow/layer_rc_fit.tcl`` for the correlation
+  runs. It was not run through the flow. It
   changes placement and clock tree estimates as well (signal wire 26.3
   ohm/um and 0.176 fF/um instead of the platform's 32.3 and 0.173, and M5
   for clock nets at 15.2 ohm/um and 0.146 fF/um instead of 19.3 and
