@@ -117,9 +117,9 @@ The rows of the first review are listed below.
      - M6 straps at 5.4 um and M7 at about 10.8 um over the macros, an M8 and
        M9 mesh fed at points no more than 50 um apart, a drop budget by
        layer.
-     - Sign-off ``power`` and ``ir`` on run 13's layout with the M9 feed
-       points at the macro loads of the Design Plan, section 7, 111.2 mW
-       at TT and a drop of 1.42% on VDD and 1.45% on VSS (2.5% allowed)
+     - Run 14 sign-off ``power`` and ``ir`` with the M9 feed points at the
+       macro loads of the Design Plan, section 7, 111.2 mW at TT and a
+       drop of 1.42% on VDD and 1.45% on VSS (2.5% allowed)
    * - R1-11
      - A clock gate on the W output register adds 56 to 75 ps and breaks the
        30 ps bound on port register arrival.

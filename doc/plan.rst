@@ -510,4 +510,5 @@ feed points on M9 in two rows no more than 50 um apart.
 
 At these loads sign-off's power and IR checks read 111.2 mW at TT for the
 workload and a drop of 1.42% on VDD and 1.45% on VSS on the final layout
-of run 13, worst at the descriptor memory ``u_queue.g_rf[1]``.
+of run 14, the release run of release 1.0.1, worst at the descriptor
+memory ``u_queue.g_rf[1]``.

@@ -115,7 +115,18 @@ After the bench case of section 5.2 was added, the mutants check run
 alone on the same draw (``build/signoff/mut_mutants``) caught 28 of 30
 and 18 of 20, with mutant 27 caught by run ``conflicts``. The sign-off of
 run 13, the release run, gave the same coverage and caught 28 of 30 and
-18 of 20, with the survivors 2, 18, 107 and 108.
+18 of 20, with the survivors 2, 18, 107 and 108, and so did run 14, the
+release run of release 1.0.1.
+
+After the pack unit's entry select was rebuilt (one-hot select rings in
+place of the read pointer), the lock, design, bench, coverage and
+mutants checks were run on the changed RTL with the locked bench. The
+draw took one mutant in the pack's select rings, which the workload run
+catches, and shifted the numbering, so the survivor of ``psr_store.sv``
+line 598 is numbered 19 there. The survivors are the same four changes,
+and the figures are unchanged: 28 of 30, 18 of 20, 99.8% of lines and
+branches. ``make pack-equiv`` proves the changed unit equal to its
+release 1.0.1 RTL at every output from reset.
 
 Each of run 11's five survivors has been answered by a proof that no
 output of the block differs, or by a bench case that fails on it. The

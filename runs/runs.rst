@@ -10,9 +10,9 @@ and hold are at the slow (SS) and fast (FF) corners, in ps, from the
 flow's own timer with ideal clocks and placement parasitics until a clock
 tree exists. Area is the standard-cell area without macros, taps or fill.
 Overflow and DRC count need a global and a detailed route (n/r where a
-run did not reach one). Runs 08, 09, 10 and 11 each have a whole
-sign-off run, and ``runs/signoff.csv`` holds the figures of run 11's,
-which equal run 10's.
+run did not reach one). Runs 08 to 14 each have a whole
+sign-off run, and ``runs/signoff.csv`` holds the figures of run 14's,
+which equal run 11's apart from the added power figure.
 
 ===================  ============  =========  =========  ========  ========  ===  ==========  ==================
 Run                  Stage         Setup WNS  Setup TNS  Hold WNS  Overflow  DRC  Area (um2)  Record
@@ -37,6 +37,10 @@ r10 fixed ECO        5 checks      +7.8       n/r        +3.3      0         0  
 r11 make signoff     sign-off      +7.8       n/r        +3.3      0         0    9,803       r11_signoff/README
 r12 make signoff     sign-off      +7.8       n/r        +3.3      0         0    9,803       r12_signoff/README
 r13 release 1.0      sign-off      +7.8       n/r        +3.3      0         0    9,803       r13_signoff/README
+r14 release 1.0.1    sign-off      +7.8       n/r        +3.3      0         0    9,803       r14_signoff/README
+r15 correlation      sign-off      -41.0      n/r        -17.6     n/r       n/r  n/r         r15_correlation/README
+r16 tree stage       tree          +27.2      n/r        +1.5      n/r       n/r  n/r         r16_clock_tree/README
+r16 tree stage       global route  +1.8       n/r        -25.0     0         n/r  n/r         r16_clock_tree/README
 ===================  ============  =========  =========  ========  ========  ===  ==========  ==================
 
 Hold is negative at placement because the tree and hold repair come
@@ -52,5 +56,14 @@ which cannot run with the locked adder of 0.0 mW (``r12_signoff/README``).
 Run 13 is the release run of release 1.0, from a fresh clone at commit
 5c6b538 on a machine with no earlier build; its figures equal run 12's,
 its sign-off is open on the same two checks, and ``signoff run --release``
-on its layout fails on them alone (``r13_signoff/README``). Run 05 starts
+on its layout fails on them alone (``r13_signoff/README``). Run 14 is
+the release run of release 1.0.1, from a fresh clone at commit d488d84
+with the corrected limits file; its layout equals run 13's, and its
+sign-off passed with ``power`` and ``ir`` measured (``r14_signoff/README``).
+Run 15 times run 13's routed ``base`` database, before the ECO, with
+sign-off's ``slack`` check and three flow views, and splits the
+difference by cause (``r15_correlation/README``). Run 16 builds the clock
+tree again on run 13's placement with the ECO's clock fixes in the tree
+stage, and runs global routing on it; its hold figure at global route is
+at FF (``r16_clock_tree/README``). Run 05 starts
 from the placement of run 04. Synthesis cell counts are in the r01 record.

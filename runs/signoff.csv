@@ -11,6 +11,7 @@ psr,exceptions,12
 psr,hold_slack_ns,0.003265
 psr,max_delays_ns,13.889
 psr,period_ns,0.889
+psr,power_mw,111.195
 psr,setup_slack_ns,0.007809
 psr,synth_cells,47911
 psr,timed_endpoints,60392

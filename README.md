@@ -11,21 +11,28 @@ one flat ASAP7 block at 1.125 GHz (889 ps) with 20 SRAM macros and about
 50,000 cells, built with OpenROAD-flow-scripts and the project's own Tcl
 hooks.
 
-![PSR final layout by unit, run 13](runs/psr_final.png)
+![PSR final layout by unit, runs 13 and 14](runs/psr_final.png)
 
-*Final layout of run 13 (423.36 x 105.84 um), cells colored by unit, with
-the 16 state banks and 4 descriptor memories on the macro row and the
-AXI4 master at the east edge. Drawn by `make picture`.*
+*Final layout of release 1.0.1 (run 14, the same layout as run 13's),
+423.36 x 105.84 um, cells colored by unit, with the 16 state banks and 4
+descriptor memories on the macro row and the AXI4 master at the east
+edge. Drawn by `make picture`.*
 
 ## Status
 
-Release 1.0.1 keeps the layout of release 1.0 and is analyzed with the
-corrected macro power limits (section Release 1.0.1 below). The limits
-file no longer lists an adder for the register file, which sign-off's
-`power` and `ir` checks refused at 0.0 mW, so both checks now measure the
-block themselves and `signoff/pending` is empty. Its release run is run 14,
+Release 1.0.1, commit d488d84, is signed off. Its release run, run 14,
 one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from a fresh clone
-of the release commit (record in `runs/r14_signoff`).
+of that commit with an empty `build/`, ended **SIGNOFF PASS** with all 29
+applicable checks passed and all eight own checks passed, and
+`signoff/pending` does not exist (record in `runs/r14_signoff`). Release
+1.0.1 keeps the layout of release 1.0 and corrects the limits file, whose
+macro power adder of 0.0 mW for the register file sign-off's `power` and
+`ir` checks had refused. Both checks now measure the block.
+
+Work toward release 1.1 (section Release 1.1 work below) has changed the
+RTL of the pack unit, the clock tree stage and the global route stage
+since that commit, and has not yet produced a signed-off layout. The
+figures in this section and the next are those of release 1.0.1.
 
 The sign-off command's own notes say what its checks leave out, listed in
 the run's record: ASAP7 has no LVS deck (the GDS is traced to
@@ -34,28 +41,27 @@ the cells' pins), the DRC deck runs on 95 of 473 windows per draw
 RTL-to-netlist compare points rest on random simulation, and macro timing
 and power are estimates.
 
-The targets of the PSR Design Plan against what run 13 measured are listed
-below. The power and drop rows come from sign-off's `power` and `ir` checks
-on run 13's layout with the corrected limits.
+The targets of the PSR Design Plan against what run 14 measured are listed
+below.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 889 ps, slack >= 0 | +7.8 ps setup at SS | r13 sign-off |
-| Hold at every corner | slack >= 0 | +3.3 ps at FF, +9.7 ps at TT, +10.4 ps at SS | r13 sign-off |
-| Static IR drop | <= 2.5% per rail | 1.42% VDD, 1.45% VSS (9.92 and 10.2 mV at `u_queue.g_rf[1]`) | r13 layout, sign-off `ir` |
-| Save throughput | >= 1000 beats per kcycle | 1000 | bench `workload`, r13 sign-off |
-| Restore throughput | >= 1000 beats per kcycle | 1000 | bench `workload`, r13 sign-off |
-| State read latency, farthest bank | <= 6 cycles | 5 | bench `workload`, r13 sign-off |
-| Feedthrough latency | exactly 2 cycles | 2 | bench `workload`, r13 sign-off; bus plan |
-| Die area | <= 44,808.5 um2 | 44,808 um2 (423.36 x 105.84 um) | r13 sign-off |
-| Cells | about 50,000 | 47,911 synthesized, 62,854 in the final layout | r13 |
+| Core clock at SS with OCV | 889 ps, slack >= 0 | +7.8 ps setup at SS | r14 sign-off |
+| Hold at every corner | slack >= 0 | +3.3 ps at FF, +9.7 ps at TT, +10.4 ps at SS | r14 sign-off |
+| Static IR drop | <= 2.5% per rail | 1.42% VDD, 1.45% VSS (9.92 and 10.2 mV at `u_queue.g_rf[1]`) | r14 sign-off `ir` |
+| Save throughput | >= 1000 beats per kcycle | 1000 | bench `workload`, r14 sign-off |
+| Restore throughput | >= 1000 beats per kcycle | 1000 | bench `workload`, r14 sign-off |
+| State read latency, farthest bank | <= 6 cycles | 5 | bench `workload`, r14 sign-off |
+| Feedthrough latency | exactly 2 cycles | 2 | bench `workload`, r14 sign-off; bus plan |
+| Die area | <= 44,808.5 um2 | 44,808 um2 (423.36 x 105.84 um) | r14 sign-off |
+| Cells | about 50,000 | 47,911 synthesized, 62,854 in the final layout | r14 |
 | SRAM macros | 20 | 16 + 4 | r01 |
-| SLVT share | <= 32% | 4.2% of the final cells | r13, `make check-cells` |
+| SLVT share | <= 32% | 4.2% of the final cells | r14, `make check-cells` |
 | Starting utilization | 46% at RTL freeze | 45.9% of the core at the floorplan | freeze |
-| Port registers | within 30 ps of the mean at SS and FF | -23.0 ps at SS, -12.4 ps at FF | r13, `make check-port-skew` |
-| Power at TT, workload | reported | 111.2 mW, 88.7 mW of it in the macros | r13 layout, sign-off `power` |
-| Bench coverage | 90% lines and branches | 99.8% lines, 99.8% branches | r13 sign-off |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20; the four survivors proved equivalent | r13 sign-off, `make mutant-proofs` |
+| Port registers | within 30 ps of the mean at SS and FF | -23.0 ps at SS, -12.4 ps at FF | r14, `make check-port-skew` |
+| Power at TT, workload | reported | 111.2 mW, 88.7 mW of it in the macros | r14 sign-off `power` |
+| Bench coverage | 90% lines and branches | 99.8% lines, 99.8% branches | r14 sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20; the four survivors proved equivalent | r14 sign-off, `make mutant-proofs` |
 
 The static drop and the power are analyzed with each macro at its Liberty
 power plus the specification's adder: 4.0 mW per `fakeram_256x64` (3.16
@@ -65,7 +71,7 @@ analyzed at the higher load (PSR Design Plan, section 7).
 
 ## Thinnest margins
 
-The thinnest margins of the final layout (run 13) are listed below. No flow
+The thinnest margins of the final layout (runs 13 and 14) are listed below. No flow
 change was made for them.
 
 | Margin | Figure | Where |
@@ -77,12 +83,13 @@ change was made for them.
 | Beat command bus | +29.8 ps | `make bus-latency`, PSR Bus Plan, section 3 |
 | Port registers at SS | -23.0 of 30 ps | `make check-port-skew` |
 
-Both worst paths are printed in `runs/r13_signoff/worst_paths.txt`.
+Both worst paths are printed in `runs/r14_signoff/worst_paths.txt`.
 
 ## Release 1.0.1
 
-Release 1.0.1 is the commit that added this section. It holds the layout of release 1.0
-unchanged and is signed off against the corrected limits file.
+Release 1.0.1 is commit d488d84, with run 14 as its release run
+(`runs/r14_signoff`). It holds the layout of release 1.0 unchanged and is
+signed off against the corrected limits file.
 
 What is closed at this commit:
 
@@ -147,9 +154,24 @@ the 0.054 um site grid and the 0.27 um row grid the die is 423.36 x
 that outline (run 06). Since then two RTL changes were made, each for a
 failing check: the tracker's offer entries (a path of 9 flops through 7
 levels, run 04) before the die was fixed, and the reset of WLAST, which
-the four-state check found unknown after reset. The RTL has not changed
-since. Run 09 changed only how synthesis maps register arrays (one flop
-word per element), which the rtl check needed.
+the four-state check found unknown after reset. Run 09 changed only how
+synthesis maps register arrays (one flop word per element), which the rtl
+check needed.
+
+One RTL change followed release 1.0.1, for the worst setup path of runs
+13 and 14. The W buffer's 3-bit read pointer in ``u_pack``
+(`u_pack.read_pointer_q[1]`, +7.8 ps at SS only through three clock pads
+of useful skew) selected the entry for all 513 W bits through a six-level
+buffer tree. It is replaced by nine one-hot entry select rings, one for
+each 64-bit lane of `w_data` and one for `w_last`, each of 8 flops
+(72 in all). The unit's ports and cycle behavior are unchanged:
+`make pack-equiv` proves the unit equal to its release 1.0.1 RTL at
+every output from reset (abc pdr, 535 s), and `make pack-equiv-bad`, with
+one ring held, finds a counterexample at step 7. The bench, coverage and
+mutant checks pass on the changed RTL with the locked bench (28 of 30 and
+18 of 20 mutants, 99.8% of lines and branches). Synthesis gives 42,866
+cells where it gave 47,931 for the RTL of release 1.0.1, counted the same
+way, since the AND-OR select maps smaller than the 8:1 multiplexers. The outline is unchanged.
 
 ## Own checks
 
@@ -157,7 +179,7 @@ word per element), which the rtl check needed.
 and compares each with `signoff/pending`. Each has a `-bad` target that
 is seen to fail.
 
-| Check | Target | Run 13 |
+| Check | Target | Run 14 |
 |---|---|---|
 | Scan shift through all 16 chains of the final netlist | `scan-sim` | PASS |
 | No control output unknown after reset (four-state Icarus) | `check-xprop` | PASS |
@@ -170,7 +192,7 @@ is seen to fail.
 
 The SDC sets no clock-path transition limit, so no own clock-slew script
 exists; sign-off's `clocks` check holds clock pins to 60 ps at TT, and
-run 13 passed it (59.1 ps).
+run 14 passed it (59.1 ps).
 
 ## Tools
 
