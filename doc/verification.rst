@@ -126,7 +126,10 @@ catches, and shifted the numbering, so the survivor of ``psr_store.sv``
 line 598 is numbered 19 there. The survivors are the same four changes,
 and the figures are unchanged: 28 of 30, 18 of 20, 99.8% of lines and
 branches. ``make pack-equiv`` proves the changed unit equal to its
-release 1.0.1 RTL at every output from reset.
+release 1.0.1 RTL at every output from reset. ``make mutant-proofs``
+was run again on the changed RTL (commit 8f676ad) and answered all five
+survivors as before: mutants 2 and 18 proved in 109 s and 497 s, 107 and
+108 in 400 s and 332 s, and mutant 27 killed by its bench case.
 
 Each of run 11's five survivors has been answered by a proof that no
 output of the block differs, or by a bench case that fails on it. The
