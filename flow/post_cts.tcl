@@ -154,60 +154,69 @@ proc psr_report_spread {title table} {
 }
 
 # ----------------------------------------------------------------------------
-# Wide leaves split
+# Macro row
 # ----------------------------------------------------------------------------
 
-# The builder gives a small gated net no leaf clusters and stops its tree
-# at 15 sinks a leaf, however far apart they are. One leaf of u_seq's gated
-# clock had 11 registers over 73 um on a BUFx12 and 126 ps of slew at TT.
-# A leaf wider than leaf_span is cut along x into groups, and each further
-# group gets a copy of the leaf buffer on the same input net, so every
-# register keeps its number of stages. Dummy loads go with their group.
-set leaf_span 30.0
-set split 0
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+set macro_south 1e9
+set macro_north 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro_south [expr {min($macro_south, [[$inst getBBox] yMin] / double($dbu))}]
+  set macro_north [expr {max($macro_north, [[$inst getBBox] yMax] / double($dbu))}]
+}
+set ::psr_row_middle [expr {($macro_south + $macro_north) / 2}]
+
+# ----------------------------------------------------------------------------
+# Wide nets split
+# ----------------------------------------------------------------------------
+
+# The loads of a builder net are cut into groups by band, north or south of
+# the macro row, and then along x wherever a group would span more than
+# span. The driver keeps the first group, and each further group gets a copy
+# of the driver on the same input net, so every sink keeps its number of
+# stages. Dummy loads go with their group.
+set ::psr_split_serial 0
+
+proc psr_split {net span prefix} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]] && ![string match clkload* [$inst getName]]} {
-      set loads {}
-      break
-    }
     lassign [$iterm getAvgXY] found x y
     lappend loads [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm]
   }
-  if {[llength $loads] < 2} continue
 
   set groups {}
-  set group  {}
-  foreach load [lsort -real -index 0 $loads] {
-    if {[llength $group] && [lindex $load 0] - [lindex $group 0 0] > $leaf_span} {
-      lappend groups $group
-      set group {}
+  foreach band {south north} {
+    set group {}
+    foreach load [lsort -real -index 0 $loads] {
+      if {($band eq "north") != ([lindex $load 1] > $::psr_row_middle)} continue
+      if {[llength $group] && [lindex $load 0] - [lindex $group 0 0] > $span} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $load
     }
-    lappend group $load
+    if {[llength $group]} { lappend groups $group }
   }
-  lappend groups $group
-  if {[llength $groups] < 2} continue
+  if {[llength $groups] < 2} { return 0 }
 
-  set leaf   [$driver getInst]
-  set input  [[psr_input $leaf] getNet]
-  set master [$leaf getMaster]
-  set first 1
+  set driver [[$net getFirstOutput] getInst]
+  set input  [[psr_input $driver] getNet]
+  set master [$driver getMaster]
+  set first  1
   foreach group $groups {
     set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
     if {$first} {
-      $leaf setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       set first 0
       continue
     }
-    set name  psr_clock_leaf_[incr split]
-    set copy  [odb::dbInst_create $block $master $name]
-    set leg   [odb::dbNet_create $block ${name}_net]
+    set name [format "psr_clock_%s_%d" $prefix [incr ::psr_split_serial]]
+    set copy [odb::dbInst_create $block $master $name]
+    set leg  [odb::dbNet_create $block ${name}_net]
     $leg setSigType CLOCK
     $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $copy setPlacementStatus PLACED
@@ -220,9 +229,132 @@ foreach net [$block getNets] {
       [lindex $load 2] connect $leg
     }
   }
+  return [expr {[llength $groups] - 1}]
+}
+
+# Loads of a net, by kind: register (with dummy loads), buffer, or other
+proc psr_load_kind {net} {
+  set kinds {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match clkload* [$inst getName]]} continue
+    if {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
+      dict set kinds register 1
+    } elseif {[regexp {^BUF} $master]} {
+      dict set kinds buffer 1
+    } else {
+      dict set kinds other 1
+    }
+  }
+  return [expr {[dict size $kinds] == 1 ? [lindex [dict keys $kinds] 0] : "other"}]
+}
+
+# Leaves
+# The builder gives a small gated net no leaf clusters and stops its tree
+# at 15 sinks a leaf, however far apart they are. One leaf of u_seq's gated
+# clock had 11 registers over 73 um on a BUFx12 and 126 ps of slew at TT.
+# The band cut is needed because a store bank's write data registers sit on
+# both sides of the row. In run 13 one leaf drove 3 of them 48 um across it,
+# and their clock pins read 59.1 ps at TT against the limit of 60 ps.
+set leaf_span 30.0
+set split 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  if {[psr_load_kind $net] ne "register"} continue
+  incr split [psr_split $net $leaf_span leaf]
 }
 estimate_parasitics -placement
 puts "post_cts: $split leaf buffers added to split wide leaves"
+
+# Branch nets
+# In the pack trees the builder stops at 2 levels for about 50 clusters, so
+# one BUFx16f drives up to 21 leaf buffers over 115 um. In run 13 their
+# inputs read up to 108 ps of slew at SS with the placement estimate and
+# 160 ps at TT after routing, and at global routing the pack registers went
+# from the earliest of the block to the latest, 76 ps after the mean at SS.
+# These nets are cut at branch_span, level by level towards the root, where
+# the copy's input net is driven by a buffer.
+# A clock gate's output is never loaded with a copy, because an ICGx1 is
+# too weak for a long wire.
+set branch_span 40.0
+set split 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set added 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(clkbuf_|psr_clock_branch_)} [[$driver getInst] getName]]} continue
+    if {[psr_load_kind $net] ne "buffer"} continue
+    set input [[psr_input [$driver getInst]] getNet]
+    set above [$input getFirstOutput]
+    if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} continue
+    incr added [psr_split $net $branch_span branch]
+  }
+  incr split $added
+  if {!$added} break
+}
+estimate_parasitics -placement
+puts "post_cts: $split branch buffers added to split wide branch nets"
+
+# Gated roots
+# The cuts above stop at a clock gate, so a gated tree over most of a band
+# keeps one long root net. The root of u_seq's command clock drove 5 buffers
+# over 152 um, and in run 13 the last of them read 271 ps of slew at global
+# routing, where u_seq.beat_last arrived 90 ps after the mean and missed
+# hold by 24 ps at FF. A root net wider than root_span gets one level more:
+# its loads are cut in two, by band or else at their middle along x, and
+# each half is driven by a new buffer at its centre. Every sink of the gated
+# tree gains the same stage, and the branch balance below absorbs it.
+set root_span 80.0
+set halves 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_0_* [[$driver getInst] getName]]} continue
+  set above [[[psr_input [$driver getInst]] getNet] getFirstOutput]
+  if {$above eq "NULL" || ![string match ICG* [[[$above getInst] getMaster] getName]]} continue
+
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm]
+  }
+  if {[llength $loads] < 2} continue
+  set xs [lmap load $loads { lindex $load 0 }]
+  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $root_span} continue
+
+  set south [lmap load $loads { expr {[lindex $load 1] <= $::psr_row_middle ? $load : [continue]} }]
+  set north [lmap load $loads { expr {[lindex $load 1] > $::psr_row_middle ? $load : [continue]} }]
+  if {![llength $south] || ![llength $north]} {
+    set sorted [lsort -real -index 0 $loads]
+    set middle [expr {[llength $sorted] / 2}]
+    set south  [lrange $sorted 0 [expr {$middle - 1}]]
+    set north  [lrange $sorted $middle end]
+  }
+  set master [[$driver getInst] getMaster]
+  foreach half [list $south $north] {
+    set x    [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 0}]] / [llength $half]}]
+    set y    [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 1}]] / [llength $half]}]
+    set name psr_clock_half_[incr halves]
+    set buffer [odb::dbInst_create $block $master $name]
+    set leg    [odb::dbNet_create $block ${name}_net]
+    $leg setSigType CLOCK
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    foreach load $half {
+      [lindex $load 2] disconnect
+      [lindex $load 2] connect $leg
+    }
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]}  { $iterm connect $net }
+      if {[$iterm isOutputSignal]} { $iterm connect $leg }
+    }
+  }
+}
+estimate_parasitics -placement
+puts "post_cts: $halves buffers added below wide gated roots"
 
 # ----------------------------------------------------------------------------
 # Repeaters to the clock gates
@@ -236,14 +368,6 @@ puts "post_cts: $split leaf buffers added to split wide leaves"
 set repeater_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set repeater_leg    40.0
 set ::psr_repeater_serial 0
-
-set macro_south 1e9
-set macro_north 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set macro_south [expr {min($macro_south, [[$inst getBBox] yMin] / double($dbu))}]
-  set macro_north [expr {max($macro_north, [[$inst getBBox] yMax] / double($dbu))}]
-}
 
 # A buffer after the driver of net, which takes over all of net's loads
 proc psr_buffer_after {net master name x y} {
