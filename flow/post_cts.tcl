@@ -807,6 +807,262 @@ set ::clock_tree_built 1
 source $::env(PSR_SDC_FUNC)
 
 # ----------------------------------------------------------------------------
+# Arrivals by register
+# ----------------------------------------------------------------------------
+
+# Clock arrival of every register below the trunk at both corners, by
+# instance name
+proc psr_register_arrivals {trunk_nets} {
+  worst_slack -max
+  set arrivals [dict create]
+  foreach inst [psr_branches $trunk_nets] {
+    foreach iterm [psr_branch_sinks [psr_output_net $inst]] {
+      dict set arrivals [[$iterm getInst] getName] [list [psr_arrival $iterm slow] [psr_arrival $iterm fast]]
+    }
+  }
+  return $arrivals
+}
+
+proc psr_means {arrivals} {
+  set slow 0.0
+  set fast 0.0
+  dict for {name entry} $arrivals {
+    set slow [expr {$slow + [lindex $entry 0]}]
+    set fast [expr {$fast + [lindex $entry 1]}]
+  }
+  return [list [expr {$slow / [dict size $arrivals]}] [expr {$fast / [dict size $arrivals]}]]
+}
+
+# Earliest and latest offset from the means among the named registers
+proc psr_offsets {arrivals means names} {
+  set early 0.0
+  set late  0.0
+  foreach name $names {
+    if {![dict exists $arrivals $name]} continue
+    foreach value [dict get $arrivals $name] mean $means {
+      set early [expr {min($early, $value - $mean)}]
+      set late  [expr {max($late, $value - $mean)}]
+    }
+  }
+  return [list $early $late]
+}
+
+# The rib above a register's clock pin, or NULL below a gate driver
+proc psr_rib_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "NULL" }
+    set inst [$driver getInst]
+    if {[string match psr_clock_rib_* [$inst getName]]} { return $inst }
+    if {[regexp {^psr_clock_(root|spine|pad|gate)} [$inst getName]]} { return "NULL" }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set net [[psr_input $inst] getNet]
+    } else {
+      return "NULL"
+    }
+  }
+  return "NULL"
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Registers that capture a core input through any logic, and registers that
+# launch to a core output. Clocks, resets, case-analysis pins and scan ports
+# carry no functional budget and are left out.
+set left_out {clk clk_csr rst_n rst_csr_n scan_en test_mode scan_in* scan_out*}
+set inputs  {}
+set outputs {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  set skip 0
+  foreach pattern $left_out {
+    if {[string match $pattern $name]} { set skip 1 }
+  }
+  if {$skip} continue
+  if {[get_property $port direction] eq "input"} {
+    lappend inputs $port
+  } else {
+    lappend outputs [$block findBTerm $name]
+  }
+}
+
+set input_registers {}
+foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+    dict set input_registers [[$iterm getInst] getName] 1
+  }
+}
+
+set output_registers {}
+set pending [lmap bterm $outputs { $bterm getNet }]
+set seen    {}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      dict set output_registers [$inst getName] 1
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} { lappend pending [$input getNet] }
+    }
+  }
+}
+set ::psr_port_registers [lsort -unique [concat [dict keys $input_registers] [dict keys $output_registers]]]
+
+# Sign-off holds every port register within 30 ps of the mean arrival at SS
+# and FF. From the tree to global routing in run 13 the input port
+# registers moved 9 to 17 ps further ahead of the mean (-19.6 to -28.9 ps at
+# SS), and the ECO found them at -36.5 ps on the routed block. So the tree
+# aims at port_aim. A rib above input port registers that lie further than
+# port_aim ahead of the mean at either corner gets one more pad, which stays
+# only where it brings the worst offset of the port registers below the rib
+# closer to the mean.
+set port_aim 10.0
+
+set arrivals [psr_register_arrivals $trunk_nets]
+set means    [psr_means $arrivals]
+lassign [psr_offsets $arrivals $means $::psr_port_registers] early late
+puts [format "post_cts: %d port registers (%d capture inputs), offsets %.1f to %.1f ps, means %.1f and %.1f ps" \
+  [llength $::psr_port_registers] [dict size $input_registers] $early $late {*}$means]
+
+for {set round 0} {$round < 2} {incr round} {
+  set ribs [dict create]
+  foreach name [dict keys $input_registers] {
+    if {![dict exists $arrivals $name]} continue
+    lassign [psr_offsets $arrivals $means [list $name]] early late
+    if {$early >= -$port_aim} continue
+    set rib [psr_rib_of [[$block findInst $name] findITerm CLK]]
+    if {$rib ne "NULL"} { dict set ribs [$rib getName] $rib }
+  }
+  if {![dict size $ribs]} break
+
+  set before [dict create]
+  dict for {name rib} $ribs {
+    set below [lmap iterm [psr_branch_sinks [psr_output_net $rib]] { [$iterm getInst] getName }]
+    set below [lmap register $below { expr {[lsearch -sorted $::psr_port_registers $register] >= 0 ? $register : [continue]} }]
+    dict set before $name [list $below [psr_offsets $arrivals $means $below]]
+    psr_add_pad $rib $pad_master psr_clock_pad_[incr ::psr_pad_serial]
+  }
+  estimate_parasitics -placement
+  set arrivals [psr_register_arrivals $trunk_nets]
+  set means    [psr_means $arrivals]
+  set kept 0
+  dict for {name rib} $ribs {
+    lassign [dict get $before $name] below offsets
+    lassign $offsets was_early was_late
+    lassign [psr_offsets $arrivals $means $below] early late
+    if {max(-$early, $late) >= max(-$was_early, $was_late)} {
+      psr_remove_pad $rib
+      puts [format "post_cts: pad on %s taken off, its port registers would lie at %.1f to %.1f ps" $name $early $late]
+    } else {
+      incr kept
+      puts [format "post_cts: pad on %s, its %d port registers from %.1f to %.1f ps now at %.1f to %.1f ps" \
+        $name [llength $below] $was_early $was_late $early $late]
+    }
+  }
+  if {!$kept} break
+  estimate_parasitics -placement
+  set arrivals [psr_register_arrivals $trunk_nets]
+  set means    [psr_means $arrivals]
+}
+lassign [psr_offsets $arrivals $means $::psr_port_registers] early late
+puts [format "post_cts: port registers now at %.1f to %.1f ps" $early $late]
+
+# ----------------------------------------------------------------------------
+# Useful skew
+# ----------------------------------------------------------------------------
+
+# In run 13 the worst setup path at sign-off started at u_pack.read_pointer_q[1],
+# which had 37 ps at the tree, 14 ps after global routing and -41 ps on
+# the routed block, while its own inputs kept 263 ps. The ECO then clocked
+# it two levels earlier. Here a register that starts a path below the setup
+# margin at SS is clocked from the input net of its leaf buffer, one level
+# earlier, twice at most. A move stands only while the register's own
+# inputs keep skew_floor and its clock pin stays within skew_slew at SS,
+# since an upper net of the tree can be long. Port registers never move,
+# because the port bound holds them to the mean: moved two levels,
+# u_store.upd_cand_bank[0] lay 56 ps ahead of it.
+set skew_margin $::env(SETUP_SLACK_MARGIN)
+set skew_floor  50.0
+set skew_slew   45.0
+
+proc psr_clock_slew {iterm} {
+  set pin    [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set vertex [lindex [$pin vertices] 0]
+  return [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
+}
+
+set seen  [dict create]
+set moved 0
+for {set round 0} {$round < 3} {incr round} {
+  set starts [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 -slack_max $skew_margin] {
+    set iterm [sta::sta_to_db_pin [get_property $path startpoint]]
+    if {$iterm eq "NULL" || ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} continue
+    set name [[$iterm getInst] getName]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    if {[lsearch -sorted $::psr_port_registers $name] >= 0} continue
+    dict set starts $name [$iterm getInst]
+  }
+  if {![dict size $starts]} break
+
+  dict for {name inst} $starts {
+    set cell  [sta::find_instance $name]
+    set data  [lmap iterm [$inst getITerms] {
+      expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" ? [sta::find_pin "$name/[[$iterm getMTerm] getName]"] : [continue]}
+    }]
+    set clock [$inst findITerm CLK]
+    for {set level 1} {$level <= 2} {incr level} {
+      set out [psr_worst_slack max slow -from $cell]
+      if {$out >= $skew_margin} break
+      set driver [[$clock getNet] getFirstOutput]
+      if {$driver eq "NULL"} break
+      set buffer [$driver getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]] || [regexp {^psr_clock_(root|spine|pad|rib|gate|sram)} [$buffer getName]]} break
+      set leaf  [$clock getNet]
+      set upper [[psr_input $buffer] getNet]
+      $clock disconnect
+      $clock connect $upper
+      set in   [psr_worst_slack max slow -to $data]
+      set slew [psr_clock_slew $clock]
+      if {$in < $skew_floor || $slew > $skew_slew} {
+        $clock disconnect
+        $clock connect $leaf
+        puts [format "post_cts: %s stays on %s, its inputs would keep %.1f ps at %.1f ps of clock slew" $name [$leaf getName] $in $slew]
+        break
+      }
+      incr moved
+      puts [format "post_cts: %s clocked from %s, paths from it %.1f to %.1f ps, its inputs %.1f ps, clock slew %.1f ps" \
+        $name [$upper getName] $out [psr_worst_slack max slow -from $cell] $in $slew]
+    }
+  }
+}
+puts "post_cts: [dict size $seen] registers start paths below $skew_margin ps, $moved moves"
+
+# ----------------------------------------------------------------------------
+# Budgets from the adjusted tree
+# ----------------------------------------------------------------------------
+
+# The pads and moves shift the mean arrival, and the budgets must count
+# from the tree that repair will see
+detailed_placement
+estimate_parasitics -placement
+source $::env(PSR_SDC_FUNC)
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -824,3 +1080,40 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Tree figures
+# ----------------------------------------------------------------------------
+
+set arrivals [psr_register_arrivals $trunk_nets]
+set means    [psr_means $arrivals]
+foreach corner {slow fast} index {0 1} {
+  set values [lmap {name entry} $arrivals { lindex $entry $index }]
+  puts [format "post_cts: %-4s setup %6.1f ps  hold %6.1f ps  register arrival %6.1f to %6.1f ps, skew %5.1f ps" \
+    $corner [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+    [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+}
+lassign [psr_offsets $arrivals $means $::psr_port_registers] early late
+puts [format "post_cts: %d port registers at %.1f to %.1f ps from the means" [llength $::psr_port_registers] $early $late]
+
+# Clock pin slew at SS, the worse corner, by kind of sink
+set worst [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  set iterm  [sta::sta_to_db_pin $pin]
+  set kind   [expr {[[[$iterm getInst] getMaster] isBlock] ? "SRAM" : "register"}]
+  set slew   [psr_clock_slew $iterm]
+  if {![dict exists $worst $kind] || $slew > [lindex [dict get $worst $kind] 0]} {
+    dict set worst $kind [list $slew [[$iterm getInst] getName]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set slew [psr_clock_slew [$inst findITerm CLK]]
+  if {![dict exists $worst gate] || $slew > [lindex [dict get $worst gate] 0]} {
+    dict set worst gate [list $slew [$inst getName]]
+  }
+}
+dict for {kind entry} $worst {
+  puts [format "post_cts: worst %-8s clock pin slew %5.1f ps at %s" $kind {*}$entry]
+}
