@@ -313,12 +313,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   # Port register skew
-  # The input ribs lead the other branches by input_lead at the tree (see
-  # post_cts.tcl). After routing, the AXI read data and queue buffer
-  # registers arrived up to 36.5 ps before the mean at SS in run 09. The
-  # rib above each input port register beyond skew_bound gets one pad,
-  # which stays where every port register below it then lies within
-  # skew_bound of the mean at both corners.
+  # The tree stage already pads the ribs of early input port registers
+  # against the placement estimate (post_cts.tcl). This part takes only
+  # what routing moved beyond skew_bound since then, and adds nothing when
+  # every port register lies within it. After routing, the AXI read data
+  # and queue buffer registers arrived up to 36.5 ps before the mean at SS
+  # in run 09. The rib above each input port register beyond skew_bound
+  # gets one pad, which stays where every port register below it then lies
+  # within skew_bound of the mean at both corners.
   if {$round == 1} {
     set left_out {clk clk_csr rst_n rst_csr_n scan_en test_mode scan_in* scan_out*}
     set inputs {}
@@ -354,6 +356,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       set rib [psr_rib_of [[$block findInst $name] findITerm CLK]]
       if {$rib ne "NULL"} { dict set ribs [$rib getName] $rib }
     }
+    puts "eco: [dict size $ribs] ribs above port registers beyond $skew_bound ps"
     set pads [dict create]
     dict for {name rib} $ribs {
       dict set pads $name [psr_add_pad $rib $pad_master psr_clock_pad_eco_[dict size $pads]]
@@ -378,20 +381,26 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   # Useful skew for launching registers
+  # The tree stage already applies useful skew against the placement
+  # estimate (post_cts.tcl), so this part takes only the launching
+  # registers whose paths routing has since pushed below setup_margin.
   # In sign-off of run 09's ECO layout every failing setup path started at
   # the W entry select pointer, whose clock arrived 58 ps after that of the
   # W data registers it feeds, while its own input had 262 ps of slack.
   # A register that starts a path below setup_margin is clocked from the
   # input of its leaf buffer instead, one level earlier, twice at most,
-  # while its own inputs keep skew_floor.
+  # while its own inputs keep skew_floor. Input port registers stay, since
+  # the port bound above holds them to the mean.
   if {$round == 1} {
     set starts [dict create]
     foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin] {
       set pin [get_property $path startpoint]
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL" || ![psr_is_register [$iterm getInst]]} continue
+      if {[[$iterm getInst] getName] in $port_registers} continue
       dict set starts [[$iterm getInst] getName] [$iterm getInst]
     }
+    puts "eco: [dict size $starts] launching registers start paths below $setup_margin ps"
     dict for {name inst} $starts {
       set cell  [sta::find_instance $name]
       set data  [lmap iterm [$inst getITerms] {
