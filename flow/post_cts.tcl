@@ -154,60 +154,69 @@ proc psr_report_spread {title table} {
 }
 
 # ----------------------------------------------------------------------------
-# Wide leaves split
+# Macro row
 # ----------------------------------------------------------------------------
 
-# The builder gives a small gated net no leaf clusters and stops its tree
-# at 15 sinks a leaf, however far apart they are. One leaf of u_seq's gated
-# clock had 11 registers over 73 um on a BUFx12 and 126 ps of slew at TT.
-# A leaf wider than leaf_span is cut along x into groups, and each further
-# group gets a copy of the leaf buffer on the same input net, so every
-# register keeps its number of stages. Dummy loads go with their group.
-set leaf_span 30.0
-set split 0
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+set macro_south 1e9
+set macro_north 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro_south [expr {min($macro_south, [[$inst getBBox] yMin] / double($dbu))}]
+  set macro_north [expr {max($macro_north, [[$inst getBBox] yMax] / double($dbu))}]
+}
+set ::psr_row_middle [expr {($macro_south + $macro_north) / 2}]
+
+# ----------------------------------------------------------------------------
+# Wide nets split
+# ----------------------------------------------------------------------------
+
+# The loads of a builder net are cut into groups by band, north or south of
+# the macro row, and then along x wherever a group would span more than
+# span. The driver keeps the first group, and each further group gets a copy
+# of the driver on the same input net, so every sink keeps its number of
+# stages. Dummy loads go with their group.
+set ::psr_split_serial 0
+
+proc psr_split {net span prefix} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]] && ![string match clkload* [$inst getName]]} {
-      set loads {}
-      break
-    }
     lassign [$iterm getAvgXY] found x y
     lappend loads [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm]
   }
-  if {[llength $loads] < 2} continue
 
   set groups {}
-  set group  {}
-  foreach load [lsort -real -index 0 $loads] {
-    if {[llength $group] && [lindex $load 0] - [lindex $group 0 0] > $leaf_span} {
-      lappend groups $group
-      set group {}
+  foreach band {south north} {
+    set group {}
+    foreach load [lsort -real -index 0 $loads] {
+      if {($band eq "north") != ([lindex $load 1] > $::psr_row_middle)} continue
+      if {[llength $group] && [lindex $load 0] - [lindex $group 0 0] > $span} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $load
     }
-    lappend group $load
+    if {[llength $group]} { lappend groups $group }
   }
-  lappend groups $group
-  if {[llength $groups] < 2} continue
+  if {[llength $groups] < 2} { return 0 }
 
-  set leaf   [$driver getInst]
-  set input  [[psr_input $leaf] getNet]
-  set master [$leaf getMaster]
-  set first 1
+  set driver [[$net getFirstOutput] getInst]
+  set input  [[psr_input $driver] getNet]
+  set master [$driver getMaster]
+  set first  1
   foreach group $groups {
     set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
     if {$first} {
-      $leaf setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       set first 0
       continue
     }
-    set name  psr_clock_leaf_[incr split]
-    set copy  [odb::dbInst_create $block $master $name]
-    set leg   [odb::dbNet_create $block ${name}_net]
+    set name [format "psr_clock_%s_%d" $prefix [incr ::psr_split_serial]]
+    set copy [odb::dbInst_create $block $master $name]
+    set leg  [odb::dbNet_create $block ${name}_net]
     $leg setSigType CLOCK
     $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $copy setPlacementStatus PLACED
@@ -220,9 +229,132 @@ foreach net [$block getNets] {
       [lindex $load 2] connect $leg
     }
   }
+  return [expr {[llength $groups] - 1}]
+}
+
+# Loads of a net, by kind: register (with dummy loads), buffer, or other
+proc psr_load_kind {net} {
+  set kinds {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match clkload* [$inst getName]]} continue
+    if {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
+      dict set kinds register 1
+    } elseif {[regexp {^BUF} $master]} {
+      dict set kinds buffer 1
+    } else {
+      dict set kinds other 1
+    }
+  }
+  return [expr {[dict size $kinds] == 1 ? [lindex [dict keys $kinds] 0] : "other"}]
+}
+
+# Leaves
+# The builder gives a small gated net no leaf clusters and stops its tree
+# at 15 sinks a leaf, however far apart they are. One leaf of u_seq's gated
+# clock had 11 registers over 73 um on a BUFx12 and 126 ps of slew at TT.
+# The band cut is needed because a store bank's write data registers sit on
+# both sides of the row. In run 13 one leaf drove 3 of them 48 um across it,
+# and their clock pins read 59.1 ps at TT against the limit of 60 ps.
+set leaf_span 30.0
+set split 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  if {[psr_load_kind $net] ne "register"} continue
+  incr split [psr_split $net $leaf_span leaf]
 }
 estimate_parasitics -placement
 puts "post_cts: $split leaf buffers added to split wide leaves"
+
+# Branch nets
+# In the pack trees the builder stops at 2 levels for about 50 clusters, so
+# one BUFx16f drives up to 21 leaf buffers over 115 um. In run 13 their
+# inputs read up to 108 ps of slew at SS with the placement estimate and
+# 160 ps at TT after routing, and at global routing the pack registers went
+# from the earliest of the block to the latest, 76 ps after the mean at SS.
+# These nets are cut at branch_span, level by level towards the root, where
+# the copy's input net is driven by a buffer.
+# A clock gate's output is never loaded with a copy, because an ICGx1 is
+# too weak for a long wire.
+set branch_span 40.0
+set split 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set added 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(clkbuf_|psr_clock_branch_)} [[$driver getInst] getName]]} continue
+    if {[psr_load_kind $net] ne "buffer"} continue
+    set input [[psr_input [$driver getInst]] getNet]
+    set above [$input getFirstOutput]
+    if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} continue
+    incr added [psr_split $net $branch_span branch]
+  }
+  incr split $added
+  if {!$added} break
+}
+estimate_parasitics -placement
+puts "post_cts: $split branch buffers added to split wide branch nets"
+
+# Gated roots
+# The cuts above stop at a clock gate, so a gated tree over most of a band
+# keeps one long root net. The root of u_seq's command clock drove 5 buffers
+# over 152 um, and in run 13 the last of them read 271 ps of slew at global
+# routing, where u_seq.beat_last arrived 90 ps after the mean and missed
+# hold by 24 ps at FF. A root net wider than root_span gets one level more:
+# its loads are cut in two, by band or else at their middle along x, and
+# each half is driven by a new buffer at its centre. Every sink of the gated
+# tree gains the same stage, and the branch balance below absorbs it.
+set root_span 80.0
+set halves 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_0_* [[$driver getInst] getName]]} continue
+  set above [[[psr_input [$driver getInst]] getNet] getFirstOutput]
+  if {$above eq "NULL" || ![string match ICG* [[[$above getInst] getMaster] getName]]} continue
+
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm]
+  }
+  if {[llength $loads] < 2} continue
+  set xs [lmap load $loads { lindex $load 0 }]
+  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $root_span} continue
+
+  set south [lmap load $loads { expr {[lindex $load 1] <= $::psr_row_middle ? $load : [continue]} }]
+  set north [lmap load $loads { expr {[lindex $load 1] > $::psr_row_middle ? $load : [continue]} }]
+  if {![llength $south] || ![llength $north]} {
+    set sorted [lsort -real -index 0 $loads]
+    set middle [expr {[llength $sorted] / 2}]
+    set south  [lrange $sorted 0 [expr {$middle - 1}]]
+    set north  [lrange $sorted $middle end]
+  }
+  set master [[$driver getInst] getMaster]
+  foreach half [list $south $north] {
+    set x    [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 0}]] / [llength $half]}]
+    set y    [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 1}]] / [llength $half]}]
+    set name psr_clock_half_[incr halves]
+    set buffer [odb::dbInst_create $block $master $name]
+    set leg    [odb::dbNet_create $block ${name}_net]
+    $leg setSigType CLOCK
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    foreach load $half {
+      [lindex $load 2] disconnect
+      [lindex $load 2] connect $leg
+    }
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]}  { $iterm connect $net }
+      if {[$iterm isOutputSignal]} { $iterm connect $leg }
+    }
+  }
+}
+estimate_parasitics -placement
+puts "post_cts: $halves buffers added below wide gated roots"
 
 # ----------------------------------------------------------------------------
 # Repeaters to the clock gates
@@ -236,14 +368,6 @@ puts "post_cts: $split leaf buffers added to split wide leaves"
 set repeater_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set repeater_leg    40.0
 set ::psr_repeater_serial 0
-
-set macro_south 1e9
-set macro_north 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set macro_south [expr {min($macro_south, [[$inst getBBox] yMin] / double($dbu))}]
-  set macro_north [expr {max($macro_north, [[$inst getBBox] yMax] / double($dbu))}]
-}
 
 # A buffer after the driver of net, which takes over all of net's loads
 proc psr_buffer_after {net master name x y} {
@@ -683,6 +807,262 @@ set ::clock_tree_built 1
 source $::env(PSR_SDC_FUNC)
 
 # ----------------------------------------------------------------------------
+# Arrivals by register
+# ----------------------------------------------------------------------------
+
+# Clock arrival of every register below the trunk at both corners, by
+# instance name
+proc psr_register_arrivals {trunk_nets} {
+  worst_slack -max
+  set arrivals [dict create]
+  foreach inst [psr_branches $trunk_nets] {
+    foreach iterm [psr_branch_sinks [psr_output_net $inst]] {
+      dict set arrivals [[$iterm getInst] getName] [list [psr_arrival $iterm slow] [psr_arrival $iterm fast]]
+    }
+  }
+  return $arrivals
+}
+
+proc psr_means {arrivals} {
+  set slow 0.0
+  set fast 0.0
+  dict for {name entry} $arrivals {
+    set slow [expr {$slow + [lindex $entry 0]}]
+    set fast [expr {$fast + [lindex $entry 1]}]
+  }
+  return [list [expr {$slow / [dict size $arrivals]}] [expr {$fast / [dict size $arrivals]}]]
+}
+
+# Earliest and latest offset from the means among the named registers
+proc psr_offsets {arrivals means names} {
+  set early 0.0
+  set late  0.0
+  foreach name $names {
+    if {![dict exists $arrivals $name]} continue
+    foreach value [dict get $arrivals $name] mean $means {
+      set early [expr {min($early, $value - $mean)}]
+      set late  [expr {max($late, $value - $mean)}]
+    }
+  }
+  return [list $early $late]
+}
+
+# The rib above a register's clock pin, or NULL below a gate driver
+proc psr_rib_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "NULL" }
+    set inst [$driver getInst]
+    if {[string match psr_clock_rib_* [$inst getName]]} { return $inst }
+    if {[regexp {^psr_clock_(root|spine|pad|gate)} [$inst getName]]} { return "NULL" }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set net [[psr_input $inst] getNet]
+    } else {
+      return "NULL"
+    }
+  }
+  return "NULL"
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Registers that capture a core input through any logic, and registers that
+# launch to a core output. Clocks, resets, case-analysis pins and scan ports
+# carry no functional budget and are left out.
+set left_out {clk clk_csr rst_n rst_csr_n scan_en test_mode scan_in* scan_out*}
+set inputs  {}
+set outputs {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  set skip 0
+  foreach pattern $left_out {
+    if {[string match $pattern $name]} { set skip 1 }
+  }
+  if {$skip} continue
+  if {[get_property $port direction] eq "input"} {
+    lappend inputs $port
+  } else {
+    lappend outputs [$block findBTerm $name]
+  }
+}
+
+set input_registers {}
+foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+    dict set input_registers [[$iterm getInst] getName] 1
+  }
+}
+
+set output_registers {}
+set pending [lmap bterm $outputs { $bterm getNet }]
+set seen    {}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      dict set output_registers [$inst getName] 1
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} { lappend pending [$input getNet] }
+    }
+  }
+}
+set ::psr_port_registers [lsort -unique [concat [dict keys $input_registers] [dict keys $output_registers]]]
+
+# Sign-off holds every port register within 30 ps of the mean arrival at SS
+# and FF. From the tree to global routing in run 13 the input port
+# registers moved 9 to 17 ps further ahead of the mean (-19.6 to -28.9 ps at
+# SS), and the ECO found them at -36.5 ps on the routed block. So the tree
+# aims at port_aim. A rib above input port registers that lie further than
+# port_aim ahead of the mean at either corner gets one more pad, which stays
+# only where it brings the worst offset of the port registers below the rib
+# closer to the mean.
+set port_aim 10.0
+
+set arrivals [psr_register_arrivals $trunk_nets]
+set means    [psr_means $arrivals]
+lassign [psr_offsets $arrivals $means $::psr_port_registers] early late
+puts [format "post_cts: %d port registers (%d capture inputs), offsets %.1f to %.1f ps, means %.1f and %.1f ps" \
+  [llength $::psr_port_registers] [dict size $input_registers] $early $late {*}$means]
+
+for {set round 0} {$round < 2} {incr round} {
+  set ribs [dict create]
+  foreach name [dict keys $input_registers] {
+    if {![dict exists $arrivals $name]} continue
+    lassign [psr_offsets $arrivals $means [list $name]] early late
+    if {$early >= -$port_aim} continue
+    set rib [psr_rib_of [[$block findInst $name] findITerm CLK]]
+    if {$rib ne "NULL"} { dict set ribs [$rib getName] $rib }
+  }
+  if {![dict size $ribs]} break
+
+  set before [dict create]
+  dict for {name rib} $ribs {
+    set below [lmap iterm [psr_branch_sinks [psr_output_net $rib]] { [$iterm getInst] getName }]
+    set below [lmap register $below { expr {[lsearch -sorted $::psr_port_registers $register] >= 0 ? $register : [continue]} }]
+    dict set before $name [list $below [psr_offsets $arrivals $means $below]]
+    psr_add_pad $rib $pad_master psr_clock_pad_[incr ::psr_pad_serial]
+  }
+  estimate_parasitics -placement
+  set arrivals [psr_register_arrivals $trunk_nets]
+  set means    [psr_means $arrivals]
+  set kept 0
+  dict for {name rib} $ribs {
+    lassign [dict get $before $name] below offsets
+    lassign $offsets was_early was_late
+    lassign [psr_offsets $arrivals $means $below] early late
+    if {max(-$early, $late) >= max(-$was_early, $was_late)} {
+      psr_remove_pad $rib
+      puts [format "post_cts: pad on %s taken off, its port registers would lie at %.1f to %.1f ps" $name $early $late]
+    } else {
+      incr kept
+      puts [format "post_cts: pad on %s, its %d port registers from %.1f to %.1f ps now at %.1f to %.1f ps" \
+        $name [llength $below] $was_early $was_late $early $late]
+    }
+  }
+  if {!$kept} break
+  estimate_parasitics -placement
+  set arrivals [psr_register_arrivals $trunk_nets]
+  set means    [psr_means $arrivals]
+}
+lassign [psr_offsets $arrivals $means $::psr_port_registers] early late
+puts [format "post_cts: port registers now at %.1f to %.1f ps" $early $late]
+
+# ----------------------------------------------------------------------------
+# Useful skew
+# ----------------------------------------------------------------------------
+
+# In run 13 the worst setup path at sign-off started at u_pack.read_pointer_q[1],
+# which had 37 ps at the tree, 14 ps after global routing and -41 ps on
+# the routed block, while its own inputs kept 263 ps. The ECO then clocked
+# it two levels earlier. Here a register that starts a path below the setup
+# margin at SS is clocked from the input net of its leaf buffer, one level
+# earlier, twice at most. A move stands only while the register's own
+# inputs keep skew_floor and its clock pin stays within skew_slew at SS,
+# since an upper net of the tree can be long. Port registers never move,
+# because the port bound holds them to the mean: moved two levels,
+# u_store.upd_cand_bank[0] lay 56 ps ahead of it.
+set skew_margin $::env(SETUP_SLACK_MARGIN)
+set skew_floor  50.0
+set skew_slew   45.0
+
+proc psr_clock_slew {iterm} {
+  set pin    [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set vertex [lindex [$pin vertices] 0]
+  return [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
+}
+
+set seen  [dict create]
+set moved 0
+for {set round 0} {$round < 3} {incr round} {
+  set starts [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 -slack_max $skew_margin] {
+    set iterm [sta::sta_to_db_pin [get_property $path startpoint]]
+    if {$iterm eq "NULL" || ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} continue
+    set name [[$iterm getInst] getName]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    if {[lsearch -sorted $::psr_port_registers $name] >= 0} continue
+    dict set starts $name [$iterm getInst]
+  }
+  if {![dict size $starts]} break
+
+  dict for {name inst} $starts {
+    set cell  [sta::find_instance $name]
+    set data  [lmap iterm [$inst getITerms] {
+      expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" ? [sta::find_pin "$name/[[$iterm getMTerm] getName]"] : [continue]}
+    }]
+    set clock [$inst findITerm CLK]
+    for {set level 1} {$level <= 2} {incr level} {
+      set out [psr_worst_slack max slow -from $cell]
+      if {$out >= $skew_margin} break
+      set driver [[$clock getNet] getFirstOutput]
+      if {$driver eq "NULL"} break
+      set buffer [$driver getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]] || [regexp {^psr_clock_(root|spine|pad|rib|gate|sram)} [$buffer getName]]} break
+      set leaf  [$clock getNet]
+      set upper [[psr_input $buffer] getNet]
+      $clock disconnect
+      $clock connect $upper
+      set in   [psr_worst_slack max slow -to $data]
+      set slew [psr_clock_slew $clock]
+      if {$in < $skew_floor || $slew > $skew_slew} {
+        $clock disconnect
+        $clock connect $leaf
+        puts [format "post_cts: %s stays on %s, its inputs would keep %.1f ps at %.1f ps of clock slew" $name [$leaf getName] $in $slew]
+        break
+      }
+      incr moved
+      puts [format "post_cts: %s clocked from %s, paths from it %.1f to %.1f ps, its inputs %.1f ps, clock slew %.1f ps" \
+        $name [$upper getName] $out [psr_worst_slack max slow -from $cell] $in $slew]
+    }
+  }
+}
+puts "post_cts: [dict size $seen] registers start paths below $skew_margin ps, $moved moves"
+
+# ----------------------------------------------------------------------------
+# Budgets from the adjusted tree
+# ----------------------------------------------------------------------------
+
+# The pads and moves shift the mean arrival, and the budgets must count
+# from the tree that repair will see
+detailed_placement
+estimate_parasitics -placement
+source $::env(PSR_SDC_FUNC)
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -700,3 +1080,40 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Tree figures
+# ----------------------------------------------------------------------------
+
+set arrivals [psr_register_arrivals $trunk_nets]
+set means    [psr_means $arrivals]
+foreach corner {slow fast} index {0 1} {
+  set values [lmap {name entry} $arrivals { lindex $entry $index }]
+  puts [format "post_cts: %-4s setup %6.1f ps  hold %6.1f ps  register arrival %6.1f to %6.1f ps, skew %5.1f ps" \
+    $corner [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+    [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+}
+lassign [psr_offsets $arrivals $means $::psr_port_registers] early late
+puts [format "post_cts: %d port registers at %.1f to %.1f ps from the means" [llength $::psr_port_registers] $early $late]
+
+# Clock pin slew at SS, the worse corner, by kind of sink
+set worst [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  set iterm  [sta::sta_to_db_pin $pin]
+  set kind   [expr {[[[$iterm getInst] getMaster] isBlock] ? "SRAM" : "register"}]
+  set slew   [psr_clock_slew $iterm]
+  if {![dict exists $worst $kind] || $slew > [lindex [dict get $worst $kind] 0]} {
+    dict set worst $kind [list $slew [[$iterm getInst] getName]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set slew [psr_clock_slew [$inst findITerm CLK]]
+  if {![dict exists $worst gate] || $slew > [lindex [dict get $worst gate] 0]} {
+    dict set worst gate [list $slew [$inst getName]]
+  }
+}
+dict for {kind entry} $worst {
+  puts [format "post_cts: worst %-8s clock pin slew %5.1f ps at %s" $kind {*}$entry]
+}
