@@ -34,3 +34,22 @@ if {$row_high > 0} {
           [expr {$row_east / double($dbu)}] [expr {$row_high / double($dbu)}]] \
     -layer M6 -adjustment 0.05
 }
+
+# ----------------------------------------------------------------------------
+# Incremental routes
+# ----------------------------------------------------------------------------
+
+# The stage's incremental routes after each repair run without
+# -allow_congestion, so one gcell over the adjusted capacity stops it
+# (GRT-0116 at x = 317.5 um in the north band, overflow 1 of 21 tracks).
+# The adjustments hold back 20 to 50% of every layer's tracks, so detailed
+# routing decides there, as it does after the first route.
+if {[info commands psr_global_route_stock] eq ""} {
+  rename global_route psr_global_route_stock
+  proc global_route {args} {
+    if {"-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    psr_global_route_stock {*}$args
+  }
+}
