@@ -1,5 +1,5 @@
 # ============================================================================
-# post_cts.tcl - branch balance, SRAM clocks, then timing repair
+# post_cts.tcl - tree shaping, branch balance, port skew, then repair
 # ============================================================================
 
 set block [ord::get_db_block]
