@@ -41,6 +41,9 @@ r14 release 1.0.1    sign-off      +7.8       n/r        +3.3      0         0  
 r15 correlation      sign-off      -41.0      n/r        -17.6     n/r       n/r  n/r         r15_correlation/README
 r16 tree stage       tree          +27.2      n/r        +1.5      n/r       n/r  n/r         r16_clock_tree/README
 r16 tree stage       global route  +1.8       n/r        -25.0     0         n/r  n/r         r16_clock_tree/README
+r17 new flow         global route  +20.4      0          -6.6      0         n/r  n/r         r17_integration/README
+r17 new flow         base sign-off -4.1       n/r        -14.5     0         0    n/r         r17_integration/README
+r17 new flow         ECO sign-off  +11.3      n/r        +3.8      0         0    9,429       r17_integration/README
 ===================  ============  =========  =========  ========  ========  ===  ==========  ==================
 
 Hold is negative at placement because the tree and hold repair come
@@ -65,5 +68,8 @@ sign-off's ``slack`` check and three flow views, and splits the
 difference by cause (``r15_correlation/README``). Run 16 builds the clock
 tree again on run 13's placement with the ECO's clock fixes in the tree
 stage, and runs global routing on it; its hold figure at global route is
-at FF (``r16_clock_tree/README``). Run 05 starts
+at FF (``r16_clock_tree/README``). Run 17 takes the new pack
+select and the new tree stage through the whole flow and the ECO, and
+runs sign-off on the routed block before and after the ECO
+(``r17_integration/README``). Run 05 starts
 from the placement of run 04. Synthesis cell counts are in the r01 record.

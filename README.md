@@ -85,6 +85,38 @@ change was made for them.
 
 Both worst paths are printed in `runs/r14_signoff/worst_paths.txt`.
 
+## Release 1.1 work
+
+Release 1.1 is to close timing in the flow's own stages, with margin for
+the chip team's top. It is not reached, and no release run has been
+made. The steps taken since release 1.0.1 and their records are listed
+below.
+
+| Step | What it found or changed | Record |
+|---|---|---|
+| Correlation | The flow's own extraction of the routed block equals sign-off's (within 0.5 ps on 400 endpoints). The global route estimate reads setup 10.0 ps and hold 8.5 ps more optimistic on average, up to 65 ps, from the clock trunk's spacing rule and from high-fanout nets on M2 and M3. A layer RC fitted to the extraction made that mean worse by 3.4 ps, so the flow keeps the platform's values. | `runs/r15_correlation` |
+| Pack entry select | One-hot select rings replace the W buffer's read pointer (section RTL freeze), proved equal to the release RTL. | `make pack-equiv` |
+| Clock tree stage | Pads on early port-register ribs and useful skew for failing launches are now made in the tree stage. Leaves no longer cross the macro row, wide branch nets are cut at 40 um, and wide gated roots get one more level. | `runs/r16_clock_tree` |
+| Whole flow | Run 17 took the three changes through routing. Sign-off reads the routed block before the ECO at -4.1 ps setup at SS (run 13: -41.0 ps) and -26.6 ps hold at SS, with clock pin slew 49.8 ps at TT. After the ECO, which still routes the whole block again: setup +11.3 ps at SS, hold +3.8 ps at FF, clock pin slew 49.0 ps at TT, and 10 to 17 scan enable pins up to 23 ps over the 320 ps slew limit, so sign-off fails on `electrical` alone. | `runs/r17_integration` |
+| Incremental ECO | On run 13's routed block, the ECO routed only the 0.61% of nets that it changed, kept every other wire with its patches, and passed sign-off's routing, drc, lvs, slack, clocks and electrical checks with setup +16.6 ps at SS and hold +7.4 ps at FF. | `runs/r18_eco_incremental` |
+
+The release 1.1 goals stand in `signoff/psr.toml` (setup slack at least
++20 ps, hold slack at least +8 ps, clock pin slew at most 55 ps at TT),
+and the misses of run 17 are listed in `signoff/pending`. What is still
+to be done:
+
+- The routed block before the ECO does not pass sign-off's `slack` and
+  `electrical` checks by itself. Its hold misses are scan hops into the
+  pack entry registers, whose gated branches arrive about 100 ps after
+  the plain ribs, its slew misses are long nets and the scan enable of
+  the clock gates, and its scan outputs have no buffer until the ECO.
+- Global routing lays some gated clock roots on M2 and M3, below the
+  clock layers, which moves the clock about 37 ps after the tree stage
+  (Run 16 record, section 3).
+- The data slew target of 300 ps is not yet set in the SDC.
+- The hold buffer count against run 13's 7,534 and the cell breakdown
+  have not been made on a final layout of the new flow.
+
 ## Release 1.0.1
 
 Release 1.0.1 is commit d488d84, with run 14 as its release run
