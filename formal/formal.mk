@@ -1,5 +1,5 @@
 # ============================================================================
-# formal.mk - proofs and bench kills for the surviving mutants
+# formal.mk - mutant proofs and the pack unit's equivalence proof
 # ============================================================================
 #
 # Outside CI. The proofs take up to 30 minutes each, four at a time.
