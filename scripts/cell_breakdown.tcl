@@ -128,6 +128,8 @@ if {[catch {
                   {Clock branch pads}                                        {psr_clock_pad_*}}
     {clock_fixes  {^psr_clock_(leaf|gate_repeater|sram)_\d+$}                {^BUF}               clock
                   {Clock leaf copies, gate repeaters and SRAM clock buffers} {psr_clock_leaf_*, _gate_repeater_*, _sram_*}}
+    {clock_splits {^psr_clock_(branch|half)_\d+$}                            {^BUF}               clock
+                  {Clock branch copies and gated root halves}                {psr_clock_branch_*, _half_*}}
     {setup        {^(rebuffer|split)\d+$}                                    {^(BUF|INV)}         data
                   {Setup repair buffers}                                     {rebuffer*, split*}}
     {hold         {^hold\d+$}                                                {^(HB|BUF)}          data

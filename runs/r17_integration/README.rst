@@ -193,7 +193,33 @@ order check (+3.8 ps at FF). Against the goals of release 1.1, setup
 misses +20 ps by 8.7 ps, hold misses +8 ps by 4.2 ps at FF, and clock
 pin slew meets 55 ps.
 
-5. Not checked
+5. Cells
+========
+
+``make cell-breakdown`` on run 17's final database first stopped with 86
+cells in no class (``psr_clock_branch_*`` and ``psr_clock_half_*``, the
+tree stage's new branch copies and gated root halves), above its bound of
+83. Their class was added to ``scripts/cell_breakdown.tcl``, and the
+table then added up with no remainder (``cell_breakdown.txt``). The hold
+buffers, the cells that the release 1.1 goals count, are listed below
+against run 13.
+
+==============================  ==========  ==========
+Hold buffers added at           Run 13      Run 17
+==============================  ==========  ==========
+Clock tree stage                4,776       4,352
+Global route                    2,624       1,422
+ECO                             134         317
+All                             7,534       6,091
+==============================  ==========  ==========
+
+The count fell by 1,443. At global route the flow found 1,273 endpoints
+with hold misses where run 13's found 2,720. The ECO added 183 more than
+in run 13, and the worst misses it repaired were the scan hops into the
+pack entry registers (section 3). The final layout holds 56,616 cells
+against 62,854, of which 3,367 are clock tree cells against 3,200.
+
+6. Not checked
 ==============
 
 - Sign-off's rebuilt, levels, faults and record checks did not run, and
