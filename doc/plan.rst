@@ -463,6 +463,18 @@ the HB delay cells, which the flow bars everywhere else. Wide internal
 registers are gated with ``psr_clock_gate`` (an ICG cell with its test
 enable on ``scan_en``).
 
+Leaves never span the macro row: a leaf is cut by band, north or south of
+the row, before it is cut along the strip. Branch nets wider than 40 um
+are cut into groups, each driven by a copy of the branch buffer on the
+same input net, and a gated root wider than 80 um gets one more level of
+two buffers. Once the tree is built, a rib whose input port registers lie
+more than 10 ps ahead of the mean at SS or FF gets one more pad, and a
+register that launches a path below the 20 ps setup margin is clocked
+one or two levels earlier while its own inputs keep 50 ps. Port
+registers never take useful skew. The SDC is read again after these
+changes, so that the port budgets count from the new mean, before timing
+repair.
+
 6.2 Resets
 ----------
 
