@@ -77,6 +77,52 @@ proc psr_clear_wire {net} {
   return 1
 }
 
+# A wire's geometry as vias, patch origins and length per layer, so that
+# two encodings of the same metal compare equal. The router encodes every
+# net again when it writes the database, kept nets included.
+proc psr_wire_print {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return "" }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set vias    {}
+  set patches {}
+  set lengths [dict create]
+  set layer   ""
+  set last    {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    switch $op {
+      0 - 1 - 2 - 3 {
+        set layer [[$decoder getLayer] getName]
+        set last  {}
+      }
+      4 - 5 {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {[llength $last]} {
+          lassign $last x0 y0
+          lassign $point x1 y1
+          dict incr lengths $layer [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        }
+        set last $point
+      }
+      6 {
+        set last  [lrange [$decoder getPoint] 0 1]
+        set layer [[$decoder getLayer] getName]
+        lappend vias "[[$decoder getVia] getName] $last"
+      }
+      7 {
+        set last  [lrange [$decoder getPoint] 0 1]
+        set layer [[$decoder getLayer] getName]
+        lappend vias "[[$decoder getTechVia] getName] $last"
+      }
+      8 { lappend patches "$layer $last" }
+    }
+  }
+  return [list [lsort $vias] [lsort $patches] [lsort -stride 2 [dict get $lengths]]]
+}
+
 # ----------------------------------------------------------------------------
 # Clock tree helpers
 # ----------------------------------------------------------------------------
@@ -277,16 +323,18 @@ set route_attempts 4
 
 define_process_corner -ext_model_index 0 X
 
-# Each round ends in a detailed route of the whole block (40 minutes at 8
-# threads on run 09), so the ECO makes one
+# One round, because a second would have to read the written database
+# again
 set rounds 1
 
 for {set round 1} {$round <= $rounds} {incr round} {
 
   # Cells and connections before the repair
-  set cells [dict create]
+  set cells  [dict create]
+  set places [dict create]
   foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [psr_footprint $inst]
+    dict set cells  [$inst getName] [psr_footprint $inst]
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
   }
   set before [dict create]
   foreach net [psr_routed_nets] {
@@ -510,29 +558,72 @@ for {set round 1} {$round <= $rounds} {incr round} {
   check_placement -verbose
   puts "eco: [llength $locked] cells locked of [llength [$block getInsts]]"
 
-  # Changed nets
+  # Changed nets and cells
   set changed {}
   foreach net [psr_routed_nets] {
     set name [$net getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [psr_net_pins $net]} continue
     lappend changed $net
   }
+  set added   0
+  set resized 0
+  set moved   0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+      incr added
+    } elseif {[dict get $cells $name] ne [psr_footprint $inst]} {
+      incr resized
+    } elseif {[dict get $places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      incr moved
+    }
+  }
+  set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
+  set net_count  [llength [psr_routed_nets]]
+  set cell_count [llength [$block getInsts]]
+  set cell_changes [expr {$added + $resized + $moved + $removed}]
+  puts [format "eco: %d of %d signal and clock nets changed (%.2f%%)" \
+    [llength $changed] $net_count [expr {100.0 * [llength $changed] / $net_count}]]
+  puts [format "eco: %d of %d cells changed (%.2f%%): %d added, %d resized, %d moved, %d removed" \
+    $cell_changes $cell_count [expr {100.0 * $cell_changes / $cell_count}] $added $resized $moved $removed]
+
+  set bare [llength [lmap net [psr_routed_nets] { expr {[$net getWire] eq "NULL" ? 1 : [continue]} }]]
+  puts "eco: $bare nets without a wire after legalization"
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$round.rpt
 
-  # Every signal and clock wire goes, and the router starts again from the
-  # guides. Routed on top of the kept wires, the router drops their patches
-  # when it reads them: after the ECO on run 09 the layout had none of the
-  # flow's 114,839 patch rectangles, 555 routing violations stayed after 64
-  # iterations, and sign-off's deck found 22,809 missing V1 enclosures.
-  set cleared 0
-  foreach net [psr_routed_nets] { incr cleared [psr_clear_wire $net] }
-  puts "eco: [llength $changed] nets changed, $cleared wires removed"
+  # Only the changed nets lose their wires, and the router reads every other
+  # wire with its patches. Run 09's ECO seemed to show that the router drops
+  # the patches of kept wires, but that layout was written after
+  # extract_parasitics, which is what drops them (see the database write
+  # below). global_route -end_incremental already removes the wires of the
+  # nets that it routes again, so this loop is only a guard.
+  set removed_wires 0
+  foreach net $changed { incr removed_wires [psr_clear_wire $net] }
+
+  # Nets to route, and the kept wires, to find the nets that the router
+  # changes while it repairs its own violations
+  set cleared [dict create]
+  set kept    [dict create]
+  set patches 0
+  foreach net [psr_routed_nets] {
+    set print [psr_wire_print $net]
+    if {$print eq ""} {
+      dict set cleared [$net getName] 1
+      continue
+    }
+    dict set kept [$net getName] $print
+    incr patches [llength [lindex $print 1]]
+  }
+  puts "eco: [dict size $cleared] nets to route, $removed_wires wires removed after global routing, [dict size $kept] wires kept with $patches patches"
 
   # Detailed routing
-  # The router can stop on a pin without an access point (DRT-1231). Every
-  # net on that pin's cell then loses its wire, and routing starts again.
+  # The router can stop on a pin without an access point (DRT-1231), also on
+  # kept nets: on run 13's block it stopped twice, each time on a kept net,
+  # and each start took 6 minutes of pin access. Every net on that pin's
+  # cell then loses its wire, and routing starts again.
   set attempt 1
+  set route_start [clock seconds]
   while {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
     if {![llength $pins] || $attempt == $route_attempts} {
@@ -545,13 +636,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
       if {$inst eq "NULL"} { error "eco: no cell $name for pin $pin" }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { psr_clear_wire $net }
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        psr_clear_wire $net
+        dict set cleared [$net getName] 1
+        dict unset kept [$net getName]
       }
       puts "eco: attempt $attempt stopped at $pin, wires of [$inst getName] removed"
     }
     incr attempt
   }
   unset route_log
+  set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
   # The router writes its report only when violations are left
   set violations 0
   if {[file exists $::env(REPORTS_DIR)/eco_route_drc.rpt]} {
@@ -559,7 +654,27 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set violations [regexp -all {violation type:} [read $report]]
     close $report
   }
-  puts "eco: detailed routing left $violations violations"
+  # The router's list can hold markers of its incremental passes that its
+  # own checker no longer finds on the written wires. On run 13's block it
+  # kept 531 through 60 idle passes, and sign-off's routing check, which
+  # runs that checker afresh, found none.
+  puts [format "eco: detailed routing left %d violations after %.1f minutes" $violations $route_minutes]
+
+  # Kept wires that the router changed
+  set touched {}
+  set patches 0
+  dict for {name print} $kept {
+    set net   [$block findNet $name]
+    set after [psr_wire_print $net]
+    incr patches [llength [lindex $after 1]]
+    if {$after ne $print} { lappend touched $name }
+  }
+  set rerouted [expr {[dict size $cleared] + [llength $touched]}]
+  puts [format "eco: %d kept wires changed by the router, %d nets routed again in all (%.2f%%), %d patches on kept nets" \
+    [llength $touched] $rerouted [expr {100.0 * $rerouted / $net_count}] $patches]
+  set report [open $::env(REPORTS_DIR)/eco_rerouted_$round.txt w]
+  foreach name [lsort [concat [dict keys $cleared] $touched]] { puts $report $name }
+  close $report
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log
 
   # The database is written before the extraction, because extract_parasitics

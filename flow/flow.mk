@@ -53,9 +53,9 @@ final:
 
 # flow/eco.tcl repairs slew, setup and hold and buffers the scan outputs on
 # a copy of the routed database of PSR_VARIANT, with the flow's extraction
-# of its finished layout. Only new and resized cells move, the block is
-# routed again from the incrementally updated guides, and the finishing
-# steps then run in variant PSR_VARIANT_eco.
+# of its finished layout. Only new and resized cells move, only the nets
+# whose pins changed are routed again, and the finishing steps then run in
+# variant PSR_VARIANT_eco.
 PSR_ECO_VARIANT = $(PSR_VARIANT)_eco
 PSR_ECO_FROM    = $(PSR_RESULTS)
 PSR_ECO_RESULTS = $(PSR_WORK)/results/asap7/psr/$(PSR_ECO_VARIANT)
