@@ -44,6 +44,7 @@ r16 tree stage       global route  +1.8       n/r        -25.0     0         n/r
 r17 new flow         global route  +20.4      0          -6.6      0         n/r  n/r         r17_integration/README
 r17 new flow         base sign-off -4.1       n/r        -14.5     0         0    n/r         r17_integration/README
 r17 new flow         ECO sign-off  +11.3      n/r        +3.8      0         0    9,429       r17_integration/README
+r18 incremental ECO  sign-off      +16.6      n/r        +7.4      0         0    n/r         r18_eco_incremental/README
 ===================  ============  =========  =========  ========  ========  ===  ==========  ==================
 
 Hold is negative at placement because the tree and hold repair come
@@ -71,5 +72,8 @@ stage, and runs global routing on it; its hold figure at global route is
 at FF (``r16_clock_tree/README``). Run 17 takes the new pack
 select and the new tree stage through the whole flow and the ECO, and
 runs sign-off on the routed block before and after the ECO
-(``r17_integration/README``). Run 05 starts
+(``r17_integration/README``). Run 18 runs the ECO, changed to route again only the
+nets whose pins changed, on run 13's routed ``base`` and judges it with
+sign-off's routing, drc, lvs, slack, electrical and clocks checks
+(``r18_eco_incremental/README``). Run 05 starts
 from the placement of run 04. Synthesis cell counts are in the r01 record.

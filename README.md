@@ -98,7 +98,7 @@ below.
 | Pack entry select | One-hot select rings replace the W buffer's read pointer (section RTL freeze), proved equal to the release RTL. | `make pack-equiv` |
 | Clock tree stage | Pads on early port-register ribs and useful skew for failing launches are now made in the tree stage. Leaves no longer cross the macro row, wide branch nets are cut at 40 um, and wide gated roots get one more level. | `runs/r16_clock_tree` |
 | Whole flow | Run 17 took the three changes through routing. Sign-off reads the routed block before the ECO at -4.1 ps setup at SS (run 13: -41.0 ps) and -26.6 ps hold at SS, with clock pin slew 49.8 ps at TT. After the ECO, which still routes the whole block again: setup +11.3 ps at SS, hold +3.8 ps at FF, clock pin slew 49.0 ps at TT, and 10 to 17 scan enable pins up to 23 ps over the 320 ps slew limit, so sign-off fails on `electrical` alone. | `runs/r17_integration` |
-| Incremental ECO | On run 13's routed block, the ECO routed only the 0.61% of nets that it changed, kept every other wire with its patches, and passed sign-off's routing, drc, lvs, slack, clocks and electrical checks with setup +16.6 ps at SS and hold +7.4 ps at FF. | `runs/r18_eco_incremental` |
+| Incremental ECO | The ECO now routes only the nets whose pins changed and keeps every other wire with its patches. On run 13's routed block it routed 414 of 64,055 nets (0.65%) again and passed sign-off's routing, drc, lvs, slack, electrical and clocks checks with setup +16.6 ps at SS, hold +7.4 ps at FF and data slew 287.4 ps, where the full re-route of run 13 gave +7.8 ps, +3.3 ps and 310.7 ps. Routing still took 59 minutes at 4 threads, two restarts on DRT-1231 included. Run 17 used the earlier full re-route. | `runs/r18_eco_incremental` |
 
 The release 1.1 goals stand in `signoff/psr.toml` (setup slack at least
 +20 ps, hold slack at least +8 ps, clock pin slew at most 55 ps at TT),
@@ -249,7 +249,7 @@ The project needs these installed tools:
 | `make place`, `make cts` | Synthesis to placement, then the clock tree (ORFS stages, databases under `build/flow`) |
 | `make report-place` | Placed timing, cell count, Vt share and utilization |
 | `make final` | The flow through fill and GDS in variant `base` |
-| `make eco` | On the routed block of variant `base`: a pad on early port-register ribs, useful skew for failing launch registers, slew, setup and hold repair and scan output buffers; then a detailed route of the whole block from the updated guides, the wire-end pass (`flow/wire_ends.tcl`), fill and GDS in variant `base_eco` |
+| `make eco` | On the routed block of variant `base`: a pad on early port-register ribs, useful skew for failing launch registers, slew, setup and hold repair and scan output buffers; then a detailed route of only the nets whose pins changed, the wire-end pass (`flow/wire_ends.tcl`), fill and GDS in variant `base_eco` |
 | `make views` | The hand-off views of `base_eco` in `build/views`: GDS, abstract LEF, netlists, SPEF, SDC, and Liberty at SS and FF |
 | `make checks` | The own checks against `signoff/pending` |
 | `make clock-insertion` | Insertion delay of `clk` and `clk_csr` to every sink at SS and FF on the final layout |
