@@ -113,9 +113,12 @@ to be done:
 - Global routing lays some gated clock roots on M2 and M3, below the
   clock layers, which moves the clock about 37 ps after the tree stage
   (Run 16 record, section 3).
+- The incremental ECO has run only on run 13's block. Run 17's final
+  layout, and the misses in `signoff/pending`, come from the earlier ECO
+  that routed the whole block again.
 - The data slew target of 300 ps is not yet set in the SDC.
-- The hold buffer count against run 13's 7,534 and the cell breakdown
-  have not been made on a final layout of the new flow.
+- Run 17's final layout holds 6,091 hold buffers against run 13's 7,534
+  (Run 17 record, section 5).
 
 ## Release 1.0.1
 
