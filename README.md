@@ -24,7 +24,7 @@ Release 1.0.1, commit d488d84, is signed off. Its release run, run 14,
 one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from a fresh clone
 of that commit with an empty `build/`, ended **SIGNOFF PASS** with all 29
 applicable checks passed and all eight own checks passed, and
-`signoff/pending` does not exist (record in `runs/r14_signoff`). Release
+`signoff/pending` was absent at that commit (record in `runs/r14_signoff`). Release
 1.0.1 keeps the layout of release 1.0 and corrects the limits file, whose
 macro power adder of 0.0 mW for the register file sign-off's `power` and
 `ir` checks had refused. Both checks now measure the block.
@@ -71,8 +71,9 @@ analyzed at the higher load (PSR Design Plan, section 7).
 
 ## Thinnest margins
 
-The thinnest margins of the final layout (runs 13 and 14) are listed below. No flow
-change was made for them.
+The thinnest margins of the final layout of release 1.0.1 (runs 13 and
+14) are listed below. The first of them led to the change of the pack
+entry select after that release (section RTL freeze).
 
 | Margin | Figure | Where |
 |---|---|---|
