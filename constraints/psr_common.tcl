@@ -23,6 +23,12 @@ if {![info exists ::psr_no_driving_cell] || !$::psr_no_driving_cell} {
 }
 set_load 4 [all_outputs]
 
+# Data transitions stay 20 ps under the library's 320 ps limit at every
+# corner, for the top's own extraction and the block's drivers seen from
+# its ports. Sign-off reads the same bar from [timing] max_slew_ns, and
+# the flow's repair aims SLEW_MARGIN below it.
+set_max_transition 300 [current_design]
+
 # ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------

@@ -294,14 +294,18 @@ psr_report extracted
 # The flow's extraction reads the same worst slacks as sign-off, so the
 # margins cover only the placement estimate of new and resized nets. On
 # run 08 the first round lost 9.1 ps of setup slack and up to 2.5 ps of
-# hold slack between its estimate and the extraction after routing.
+# hold slack between its estimate and the extraction after routing. The
+# setup and hold margins are the goals of release 1.1 (+20 ps and +8 ps,
+# signoff/psr.toml) with 5 and 4 ps over them: with 15 and 8 ps, run 18
+# ended at +16.6 ps of setup at SS and +7.4 ps of hold at FF.
 set slew_margin  10
 set cap_margin   10
-set setup_margin 15
-set hold_margin  8
+set setup_margin 25
+set hold_margin  12
 
-# The library's transition limit, which sign-off applies
-set slew_limit 320.0
+# The SDC's transition limit (psr_common.tcl), which sign-off applies as
+# [timing] max_slew_ns
+set slew_limit 300.0
 
 # Port registers must lie within 30 ps of the mean clock arrival at SS and
 # FF (Design Plan, section 6.1). Routing moved them up to 12 ps after
@@ -354,7 +358,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
-        -buffer_name psr_scan_out_buffer_$buffered -net_name psr_scan_out_net_$buffered
+        -buffer_name psr_scan_out_buffer_eco_$buffered -net_name psr_scan_out_net_eco_$buffered
       incr buffered
     }
     puts "eco: $buffered scan outputs buffered"

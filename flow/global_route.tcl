@@ -44,6 +44,18 @@ if {$row_high > 0} {
 # (GRT-0116 at x = 317.5 um in the north band, overflow 1 of 21 tracks).
 # The adjustments hold back 20 to 50% of every layer's tracks, so detailed
 # routing decides there, as it does after the first route.
+#
+# Port budgets count from the register nearest the mean clock arrival
+# (psr_common.tcl), which the tree stage picked with the placement
+# estimate. Leaf clock nets are routed on M2 to M7 (the clock layers M4 to
+# M7 hold only for nets that drive no register), so the mean arrival moves
+# about 37 ps later at global routing (Run 16 record, section 4), while the
+# stage still times against the tree stage's reference register. In run 17
+# the stage read +20.4 ps of setup after its repairs and sign-off of the
+# routed block read -4.1 ps on an m_axi_rdata input path. After the stage's
+# first global route, the SDC is read again with the routed estimate, so
+# that its repairs use the budgets that sign-off will use. The ECO calls
+# only incremental routes, and reads the SDC itself.
 if {[info commands psr_global_route_stock] eq ""} {
   rename global_route psr_global_route_stock
   proc global_route {args} {
@@ -51,5 +63,29 @@ if {[info commands psr_global_route_stock] eq ""} {
       lappend args -allow_congestion
     }
     psr_global_route_stock {*}$args
+    if {"-start_incremental" ni $args && "-end_incremental" ni $args && ![info exists ::psr_budgets_routed]} {
+      set ::psr_budgets_routed 1
+      estimate_parasitics -global_routing
+      set ::clock_tree_built 1
+      source $::env(PSR_SDC_FUNC)
+      set_propagated_clock [all_clocks]
+      puts [format "global_route: budgets read again at the routed mean, setup %.2f ps, hold %.2f ps" \
+        [sta::worst_slack -max] [sta::worst_slack -min]]
+    }
   }
 }
+
+# ----------------------------------------------------------------------------
+# Hold margin of this stage
+# ----------------------------------------------------------------------------
+
+# The stage's hold repair times the block with the global-route estimate,
+# which read hold at FF 8.5 ps more optimistic than sign-off's extraction on
+# average over the 200 worst endpoints (Run 15 record). In run 17 it left
+# -6.6 ps, and sign-off of the routed block read -26.6 ps at SS and
+# -14.5 ps at FF, on scan hops and capture paths into the pack entry
+# registers, whose gated branches arrive latest. The tree stage keeps the
+# flow's 10 ps (HOLD_SLACK_MARGIN), which there took 970 buffers, against
+# 2,660 at 15 ps. This stage repairs to 20 ps. The variable is read when
+# the stage's repair runs, and each stage is a session of its own.
+set ::env(HOLD_SLACK_MARGIN) 20

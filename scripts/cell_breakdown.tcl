@@ -136,7 +136,7 @@ if {[catch {
                   {Hold buffers}                                             {hold*}}
     {eco_pads     {^psr_clock_pad_eco_\d+$}                                  {^BUF}               clock
                   {Clock pads on early port-register ribs}                   {psr_clock_pad_eco_*}}
-    {scan_outputs {^psr_scan_out_buffer_\d+$}                                {^BUF}               out_port
+    {scan_outputs {^psr_scan_out_buffer_(eco_)?\d+$}                              {^BUF}               out_port
                   {Scan output buffers}                                      {psr_scan_out_buffer_*}}
     {eco_slew     {^psr_slew_buffer_\d+_\d+$}                                {^BUF}               data
                   {Slew split buffers on routed nets}                        {psr_slew_buffer_*}}

@@ -256,9 +256,17 @@ proc psr_follow {net} {
         set next [[[$iterm getInst] findITerm QN] getNet]
         break
       }
+      # A chain's last QN net also feeds functional loads, which may be
+      # buffers; the scan output's own buffer is the one whose net reaches
+      # the port
       if {[regexp {^(BUF|INV|HB)} [$cell getName]]} {
         foreach out [[$iterm getInst] getITerms] {
-          if {[$out isOutputSignal]} { set next [$out getNet] }
+          if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+          set to_port 0
+          foreach bterm [[$out getNet] getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { set to_port 1 }
+          }
+          if {$next eq "" || $to_port} { set next [$out getNet] }
         }
       }
     }
