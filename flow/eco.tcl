@@ -323,7 +323,10 @@ set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
-set route_attempts 4
+# Each stop on DRT-1231 names one pin, and a start costs about 6 minutes of
+# pin access at 4 threads. Run 18 needed three starts, and the ECO on run
+# 17's routed block at least four.
+set route_attempts 10
 
 define_process_corner -ext_model_index 0 X
 
