@@ -495,6 +495,23 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   # Slew, setup and hold
+  # Nets that the repairs make are timed with the placement estimate, and
+  # every other net keeps its extraction. For a new net with many loads the
+  # estimate is far too kind: on the ECO layout of run 17's block a scan
+  # enable net of 68 loads that repair_design had made read 137 ps of slew
+  # with the estimate and 332 ps once routed, and 231 ps with twice the
+  # wire resistance. While the slew repairs run, new nets are estimated
+  # with twice the platform's signal wire resistance and 1.2 times its
+  # capacitance; setup and hold repair then use the platform's values again.
+  set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set rc_text [read $rc_file]
+  close $rc_file
+  if {![regexp -line {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $rc_text -> wire_r wire_c]} {
+    error "eco: no set_wire_rc -signal line in the platform's setRC.tcl"
+  }
+  set_wire_rc -signal -resistance [expr {2.0 * $wire_r}] -capacitance [expr {1.2 * $wire_c}]
+  puts [format "eco: new nets estimated at %.4g and %.4g per um during slew repair" [expr {2.0 * $wire_r}] [expr {1.2 * $wire_c}]]
+
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   psr_report "design $round"
 
@@ -540,6 +557,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   puts "eco: $split nets split for slew ([dict size $loads] nets listed, $unmapped pins not found)"
   psr_report "slew $round"
+
+  set_wire_rc -signal -resistance $wire_r -capacitance $wire_c
 
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   psr_report "setup $round"

@@ -138,6 +138,8 @@ if {[catch {
                   {Clock pads on early port-register ribs}                   {psr_clock_pad_eco_*}}
     {scan_outputs {^psr_scan_out_buffer_(eco_)?\d+$}                              {^BUF}               out_port
                   {Scan output buffers}                                      {psr_scan_out_buffer_*}}
+    {scan_enable  {^psr_scan_enable_\d+_\d+$}                               {^BUF}               data
+                  {Scan enable tree of post_global_place.tcl}                {psr_scan_enable_*}}
     {eco_slew     {^psr_slew_buffer_\d+_\d+$}                                {^BUF}               data
                   {Slew split buffers on routed nets}                        {psr_slew_buffer_*}}
   }
