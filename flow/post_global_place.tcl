@@ -78,7 +78,8 @@ proc psr_scan_enable_tree {net limit tile leaf_master upper_master} {
       if {[$iterm isInputSignal]} { lappend loads $iterm }
     }
     if {[llength $loads] <= $limit} break
-    set master [expr {$level == 0 ? $leaf_master : $upper_master}]
+    set master [[ord::get_db] findMaster [expr {$level == 0 ? $leaf_master : $upper_master}]]
+    if {$master eq "NULL"} { error "post_global_place: no master for the scan enable tree" }
     set groups {}
     if {$level == 0} {
       foreach tile_loads [psr_tiles $loads $tile] {
@@ -91,7 +92,6 @@ proc psr_scan_enable_tree {net limit tile leaf_master upper_master} {
     foreach group $groups {
       set x 0.0
       set y 0.0
-      set pins {}
       foreach iterm $group {
         lassign [$iterm getAvgXY] found pin_x pin_y
         if {!$found} {
@@ -101,10 +101,25 @@ proc psr_scan_enable_tree {net limit tile leaf_master upper_master} {
         }
         set x [expr {$x + $pin_x / double($dbu) / [llength $group]}]
         set y [expr {$y + $pin_y / double($dbu) / [llength $group]}]
-        lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       }
-      insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] \
-        -buffer_name psr_scan_enable_${level}_$index -net_name psr_scan_enable_net_${level}_$index
+      # Made in the database: with insert_buffer, the stage had not ended
+      # 9 minutes after stitching (0.4 s in a session without timing)
+      set buffer [odb::dbInst_create $block $master psr_scan_enable_${level}_$index]
+      set width  [$master getWidth]
+      $buffer setLocation [expr {int($x * $dbu) - $width / 2}] [expr {int($y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      set leaf [odb::dbNet_create $block psr_scan_enable_net_${level}_$index]
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $net
+        } elseif {[$iterm isOutputSignal]} {
+          $iterm connect $leaf
+        }
+      }
       incr index
     }
     puts "post_global_place: scan enable level $level, [llength $loads] loads in $index groups"
