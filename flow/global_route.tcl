@@ -79,13 +79,8 @@ if {[info commands psr_global_route_stock] eq ""} {
 # Hold margin of this stage
 # ----------------------------------------------------------------------------
 
-# The stage's hold repair times the block with the global-route estimate,
-# which read hold at FF 8.5 ps more optimistic than sign-off's extraction on
-# average over the 200 worst endpoints (Run 15 record). In run 17 it left
-# -6.6 ps, and sign-off of the routed block read -26.6 ps at SS and
-# -14.5 ps at FF, on scan hops and capture paths into the pack entry
-# registers, whose gated branches arrive latest. The tree stage keeps the
-# flow's 10 ps (HOLD_SLACK_MARGIN), which there took 970 buffers, against
-# 2,660 at 15 ps. This stage repairs to 20 ps. The variable is read when
-# the stage's repair runs, and each stage is a session of its own.
-set ::env(HOLD_SLACK_MARGIN) 20
+# The stage keeps the flow's HOLD_SLACK_MARGIN of 10 ps. With 20 ps (run
+# 20, stopped) its hold repair found 11,261 endpoints inside the margin,
+# and after 3,600 iterations it still held 486 ps of negative slack within
+# the margin while the cell area had grown by 1.5%, so the stage did not
+# converge. The ECO repairs what remains against the routed extraction.
