@@ -142,6 +142,10 @@ while 1 {
 set made [psr_scan_enable_tree $scan_enable $scan_enable_fanout $scan_enable_tile BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L]
 puts "post_global_place: scan enable tree of $made buffers below [$scan_enable getName]"
 
+# The estimate must be made again after edits in the database, or the next
+# resizer command stops on EST-0104 (inconsistent parasitics state)
+estimate_parasitics -placement
+
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
