@@ -473,7 +473,11 @@ register that launches a path below the 20 ps setup margin is clocked
 one or two levels earlier while its own inputs keep 50 ps. Port
 registers never take useful skew. The SDC is read again after these
 changes, so that the port budgets count from the new mean, before timing
-repair.
+repair. The global router gives the clock layers (M4 to M7) only to clock
+nets that drive no register, so leaf nets take M2 and M3 as well, and the
+mean arrival moves about 37 ps later after global routing; the global
+route stage therefore reads the SDC again after its first route, before
+its repairs.
 
 6.2 Resets
 ----------
@@ -495,6 +499,14 @@ band is walked once for every clock net in it, because a hop between two
 clock nets needs hold buffers far more often than a hop within one.
 ``test_mode`` bypasses both reset synchronizers.
 
+The scan enable is distributed by a tree that the flow builds by location
+right after stitching: the enable pins are binned in 12 um tiles, each
+leaf buffer drives at most 16 pins of one tile, and each level above
+drives at most 16 buffers. Timing repair never builds it, because the
+placement and global-route estimates read such wide, many-pin nets far
+kinder than the routed wire. Each ``scan_out`` pin has a buffer of its
+own, so the chain's last flop keeps its functional loads on its own net.
+
 6.4 Constraints
 ---------------
 
@@ -502,7 +514,9 @@ The block is constrained in two modes, ``func`` and ``shift``. Timing
 closes at SS (0.63 V, 100 C) with 5% OCV derates, early and late, on cells
 and nets, and 10% on the macros, with 25 ps of setup and 8 ps of hold
 uncertainty. Hold is also met at FF. Every input is driven by a
-``BUFx4_ASAP7_75t_R`` and every output drives 4 fF.
+``BUFx4_ASAP7_75t_R`` and every output drives 4 fF. Data transitions are
+held to 300 ps at every corner, 20 ps under the library's limit, for the
+chip's own extraction of the wires at the block's ports.
 
 7. Power grid
 =============
