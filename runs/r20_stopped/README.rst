@@ -1,6 +1,6 @@
-=========================================================
-Run 20: release attempt stopped in global routing
-=========================================================
+=================================================
+Runs 20 and 21: release attempts stopped early
+=================================================
 
 Run 20 was started as the release run of release 1.1 from a fresh clone of
 commit aa66683 with an empty ``build/`` (``make signoff
@@ -30,3 +30,22 @@ in the global route stage's hold repair, for two reasons:
 Its tree stage ended at setup +22.0 ps at SS and hold +9.8 ps at FF, with
 register clock pin slew 40.4 ps at SS. Commit ac8dc9f returned the global
 route stage to the flow's 10 ps, and run 21 was started from it.
+
+Run 21
+======
+
+Run 21, the next release attempt, started from a fresh clone of commit
+ac8dc9f at 07:42 UTC and stopped after 13 minutes in global placement:
+the scan enable tree, made in the database after stitching, left the
+placement estimate out of date, and the next resizer command in
+``post_global_place.tcl`` stopped:
+
+.. code-block:: text
+
+   post_global_place: scan enable tree of 1043 buffers below net1475
+   [ERROR EST-0104] inconsistent parasitics state
+
+Commit 375b57f estimates the parasitics again after the tree. With that
+file, the placement stages of run 21's checkout ran through detailed
+placement (``make -f flow/flow.mk place``), and run 22 was started from
+the commit at 07:57.
