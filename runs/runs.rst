@@ -45,6 +45,8 @@ r17 new flow         global route  +20.4      0          -6.6      0         n/r
 r17 new flow         base sign-off -4.1       n/r        -14.5     0         0    n/r         r17_integration/README
 r17 new flow         ECO sign-off  +11.3      n/r        +3.8      0         0    9,429       r17_integration/README
 r18 incremental ECO  sign-off      +16.6      n/r        +7.4      0         0    n/r         r18_eco_incremental/README
+r19 ECO of run 17    ECO sign-off  +16.2      n/r        +6.9      0         0    n/r         r19_eco_run17/README
+r20 stopped          tree          +22.0      n/r        +9.8      n/r       n/r  n/r         r20_stopped/README
 ===================  ============  =========  =========  ========  ========  ===  ==========  ==================
 
 Hold is negative at placement because the tree and hold repair come
@@ -75,5 +77,8 @@ runs sign-off on the routed block before and after the ECO
 (``r17_integration/README``). Run 18 runs the ECO, changed to route again only the
 nets whose pins changed, on run 13's routed ``base`` and judges it with
 sign-off's routing, drc, lvs, slack, electrical and clocks checks
-(``r18_eco_incremental/README``). Run 05 starts
+(``r18_eco_incremental/README``). Run 19 runs that ECO on run 17's
+routed ``base`` (``r19_eco_run17/README``). Runs 20 and 21 were release
+attempts stopped in global routing and in global placement
+(``r20_stopped/README``). Run 05 starts
 from the placement of run 04. Synthesis cell counts are in the r01 record.
