@@ -47,6 +47,8 @@ r17 new flow         ECO sign-off  +11.3      n/r        +3.8      0         0  
 r18 incremental ECO  sign-off      +16.6      n/r        +7.4      0         0    n/r         r18_eco_incremental/README
 r19 ECO of run 17    ECO sign-off  +16.2      n/r        +6.9      0         0    n/r         r19_eco_run17/README
 r20 stopped          tree          +22.0      n/r        +9.8      n/r       n/r  n/r         r20_stopped/README
+r22 attempt          tree          +12.1      n/r        +9.4      n/r       n/r  n/r         r22_attempt/README
+r22 attempt          global route  +19.5      n/r        -35.1     n/r       n/r  n/r         r22_attempt/README
 ===================  ============  =========  =========  ========  ========  ===  ==========  ==================
 
 Hold is negative at placement because the tree and hold repair come
@@ -80,5 +82,7 @@ sign-off's routing, drc, lvs, slack, electrical and clocks checks
 (``r18_eco_incremental/README``). Run 19 runs that ECO on run 17's
 routed ``base`` (``r19_eco_run17/README``). Runs 20 and 21 were release
 attempts stopped in global routing and in global placement
-(``r20_stopped/README``). Run 05 starts
+(``r20_stopped/README``). Run 22, the next attempt, failed in the global
+route stage, after its hold repair, on EST-0005 (``r22_attempt/README``).
+Run 05 starts
 from the placement of run 04. Synthesis cell counts are in the r01 record.

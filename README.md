@@ -30,9 +30,13 @@ macro power adder of 0.0 mW for the register file sign-off's `power` and
 `ir` checks had refused. Both checks now measure the block.
 
 Work toward release 1.1 (section Release 1.1 work below) has changed the
-RTL of the pack unit, the clock tree stage and the global route stage
-since that commit, and has not yet produced a signed-off layout. The
-figures in this section and the next are those of release 1.0.1.
+RTL of the pack unit, the scan enable tree and scan outputs in placement,
+the clock tree stage, the global route stage, the ECO and the data
+transition limit since that commit, and has not yet produced a
+signed-off layout: the latest release attempt, run 22, stopped in global
+routing. `make signoff` at the current commit is therefore not signed
+off. The figures in this section and the next are those of release
+1.0.1.
 
 The sign-off command's own notes say what its checks leave out, listed in
 the run's record: ASAP7 has no LVS deck (the GDS is traced to
@@ -89,35 +93,44 @@ Both worst paths are printed in `runs/r14_signoff/worst_paths.txt`.
 ## Release 1.1 work
 
 Release 1.1 is to close timing in the flow's own stages, with margin for
-the chip team's top. It is not reached, and no release run has been
-made. The steps taken since release 1.0.1 and their records are listed
-below.
+the chip team's top. It is not reached: no release run has finished. The
+steps taken since release 1.0.1 and their records are listed below.
 
 | Step | What it found or changed | Record |
 |---|---|---|
 | Correlation | The flow's own extraction of the routed block equals sign-off's (within 0.5 ps on 400 endpoints). The global route estimate reads setup 10.0 ps and hold 8.5 ps more optimistic on average, up to 65 ps, from the clock trunk's spacing rule and from high-fanout nets on M2 and M3. A layer RC fitted to the extraction made that mean worse by 3.4 ps, so the flow keeps the platform's values. | `runs/r15_correlation` |
 | Pack entry select | One-hot select rings replace the W buffer's read pointer (section RTL freeze), proved equal to the release RTL. | `make pack-equiv` |
 | Clock tree stage | Pads on early port-register ribs and useful skew for failing launches are now made in the tree stage. Leaves no longer cross the macro row, wide branch nets are cut at 40 um, and wide gated roots get one more level. | `runs/r16_clock_tree` |
-| Whole flow | Run 17 took the three changes through routing. Sign-off reads the routed block before the ECO at -4.1 ps setup at SS (run 13: -41.0 ps) and -26.6 ps hold at SS, with clock pin slew 49.8 ps at TT. After the ECO, which still routes the whole block again: setup +11.3 ps at SS, hold +3.8 ps at FF, clock pin slew 49.0 ps at TT, and 10 to 17 scan enable pins up to 23 ps over the 320 ps slew limit, so sign-off fails on `electrical` alone. | `runs/r17_integration` |
-| Incremental ECO | The ECO now routes only the nets whose pins changed and keeps every other wire with its patches. On run 13's routed block it routed 414 of 64,055 nets (0.65%) again and passed sign-off's routing, drc, lvs, slack, electrical and clocks checks with setup +16.6 ps at SS, hold +7.4 ps at FF and data slew 287.4 ps, where the full re-route of run 13 gave +7.8 ps, +3.3 ps and 310.7 ps. Routing still took 59 minutes at 4 threads, two restarts on DRT-1231 included. Run 17 used the earlier full re-route. | `runs/r18_eco_incremental` |
+| Whole flow | Run 17 took the three changes through routing. Sign-off reads the routed block before the ECO at -4.1 ps setup at SS (run 13: -41.0 ps) and -26.6 ps hold at SS, with clock pin slew 49.8 ps at TT. After the ECO, which still routed the whole block again: setup +11.3 ps at SS, hold +3.8 ps at FF, clock pin slew 49.0 ps at TT, and 10 to 17 scan enable pins up to 23 ps over the 320 ps slew limit. | `runs/r17_integration` |
+| Incremental ECO | The ECO routes only the nets whose pins changed and keeps every other wire with its patches. On run 13's routed block it routed 414 of 64,055 nets (0.65%) again and passed sign-off's routing, drc, lvs, slack, electrical and clocks checks with setup +16.6 ps at SS, hold +7.4 ps at FF and data slew 287.4 ps. | `runs/r18_eco_incremental` |
+| Incremental ECO on run 17 | On run 17's routed block: 745 nets (1.29%) routed again, setup +16.2 ps at SS, hold +6.9 ps at FF, routing passed, and 13 scan enable pins at FF up to 332.7 ps, on a net of 68 pins that the ECO's `repair_design` had made and that the placement estimate read at 137.1 ps. | `runs/r19_eco_run17` |
+| Scan enable and scan outputs | The flow builds the scan enable tree by location right after stitching (at most 16 pins on a leaf net within a 12 um tile; 977 leaf nets under 1,043 buffers in run 22), and buffers each `scan_out` pin there; before, timing repair chained BUFx24s with 60 to 70 pins each. The ECO estimates the nets it makes at twice the wire resistance while it repairs slew. | `runs/r19_eco_run17`, section 3 |
+| Budgets at global routing | Leaf clock nets take the signal layers in global routing (the router gives the clock layers only to clock nets that drive no register), and the mean clock arrival moves about 37 ps later. The global route stage now reads the SDC again after its first route: on run 17's database the worst path then read +1.1 ps where the stage's own SDC read +10.9 ps, the path on which sign-off of the routed block read -4.1 ps. | `runs/r19_eco_run17`, sections 4 and 5 |
+| Data slew | The SDC holds data transitions to 300 ps (`set_max_transition`), and `[timing] max_slew_ns = 0.300` makes sign-off judge that. The ECO aims 10% under it. | `constraints/psr_common.tcl` |
+| Release attempts | Run 20 was stopped in global routing, where the stage's hold repair at a 20 ps margin did not converge, and run 21 stopped on EST-0104 after the scan enable tree. Run 22, from commit 375b57f, failed in the global route stage on EST-0005 after its incremental routes ended over capacity, and that stage's hold repair had not converged at 10 ps either. | `runs/r20_stopped`, `runs/r22_attempt` |
 
 The release 1.1 goals stand in `signoff/psr.toml` (setup slack at least
 +20 ps, hold slack at least +8 ps, clock pin slew at most 55 ps at TT),
-and the misses of run 17 are listed in `signoff/pending`. What is still
-to be done:
+and the misses are listed in `signoff/pending`. What is still to be done:
 
-- The routed block before the ECO does not pass sign-off's `slack` and
-  `electrical` checks by itself. Its hold misses are scan hops into the
-  pack entry registers, whose gated branches arrive about 100 ps after
-  the plain ribs, its slew misses are long nets and the scan enable of
-  the clock gates, and its scan outputs have no buffer until the ECO.
-- Global routing lays some gated clock roots on M2 and M3, below the
-  clock layers, which moves the clock about 37 ps after the tree stage
-  (Run 16 record, section 3).
-- The incremental ECO has run only on run 13's block. Run 17's final
-  layout, and the misses in `signoff/pending`, come from the earlier ECO
-  that routed the whole block again.
-- The data slew target of 300 ps is not yet set in the SDC.
+- The routed block before the ECO has not passed sign-off's `slack` and
+  `electrical` checks by itself on any run. Its hold misses are hops into
+  the pack registers behind late gated branches.
+- The global route stage's hold repair does not converge: from its first
+  iterations on, a few endpoints in the pack unit keep their misses while
+  the repair goes on adding buffers elsewhere (runs 20 and 22), so the
+  stage ran for well over an hour in run 22.
+- When an incremental route of the global route stage ends over the
+  adjusted capacity, which the stage allows, the next parasitics
+  estimate finds no routes and the stage stops (EST-0005, run 22).
+- Leaf clock nets are estimated at M5's resistance in the tree stage and
+  routed on M2 and M3, so the clock arrives later after routing than the
+  tree stage planned, by branch.
+- The ECO has changed more than 1% of the nets on run 17's block (1.23%),
+  mostly for hold buffers.
+- The scan enable tree, the budgets at global routing, the data slew limit
+  and the ECO's estimate for its own nets have not yet run through
+  routing together.
 - Run 17's final layout holds 6,091 hold buffers against run 13's 7,534
   (Run 17 record, section 5).
 
