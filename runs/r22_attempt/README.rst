@@ -50,8 +50,18 @@ endpoint stayed at -35.1 ps at ``u_pack.capture_lanes_q[511]/D`` and the
 total at -2,330 to -2,350 ps, while the cell area kept growing to +0.8%
 by iteration 1,990 (``excerpts.txt``). As in run 20 at 20 ps, the repair
 finds endpoints in the pack unit that it cannot repair and goes on
-adding buffers elsewhere. Why it cannot repair them was not found in
-this session.
+adding buffers elsewhere.
+
+``stuck_endpoint.tcl`` routed run 22's tree database again as the stage
+does (at 4 threads, so its figures differ a little from the run's) and
+read that endpoint before any repair: hold -16.9 ps at FF from
+``u_store.g_bank[7].u_bank.capture_data[63]`` through one buffer and an
+OAI22, with +542.2 ps of setup at SS through the same pin. The capture
+clock arrives 75.7 ps after the launch clock at FF: the pack unit's
+capture branch runs through its clock gate, three gate repeaters and
+``psr_clock_half_2``, whose stage alone reads 64.4 ps, where the store
+bank's branch has two tree levels after its gate. The repair's failure is
+therefore not a setup limit; what stops it was not found in this session.
 
 4. Failure
 ==========
