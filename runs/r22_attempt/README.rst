@@ -63,6 +63,17 @@ capture branch runs through its clock gate, three gate repeaters and
 bank's branch has two tree levels after its gate. The repair's failure is
 therefore not a setup limit; what stops it was not found in this session.
 
+``stuck_endpoint_tree.tcl`` reads the same endpoint on the tree database
+with the placement estimate: hold +21.5 ps at FF, and the stage from
+``clkbuf_0_u_pack.capture_clk`` (at x = 279.1 um) to ``psr_clock_half_2``
+(at x = 337.0 um) reads 26.5 ps on 22.0 fF, against 64.4 ps on 34.4 fF
+with the global-route estimate. That net drives no register, so it is
+routed on the clock layers with the tree's spacing rule, whose
+capacitance the global-route estimate reads 45% above the extraction
+(Run 15 record). So this miss, and the capture clock's 58 ps move between
+the tree stage and global routing, come at least in part from the
+estimate, not from the wire that sign-off will read.
+
 4. Failure
 ==========
 

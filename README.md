@@ -114,18 +114,21 @@ The release 1.1 goals stand in `signoff/psr.toml` (setup slack at least
 and the misses are listed in `signoff/pending`. What is still to be done:
 
 - The routed block before the ECO has not passed sign-off's `slack` and
-  `electrical` checks by itself on any run. Its hold misses are hops into
-  the pack registers behind late gated branches.
+  `electrical` checks by itself on any run. Its hold misses are paths
+  into the pack registers, whose gated branches arrive latest.
 - The global route stage's hold repair does not converge: from its first
   iterations on, a few endpoints in the pack unit keep their misses while
   the repair goes on adding buffers elsewhere (runs 20 and 22), so the
-  stage ran for well over an hour in run 22.
+  stage ran for well over an hour in run 22. On the worst of them the
+  pack capture root's second level reads 64.4 ps with the global-route
+  estimate and 26.5 ps at the tree stage; that estimate reads the clock
+  spacing rule's capacitance 45% high (Run 22 record, section 3).
 - When an incremental route of the global route stage ends over the
   adjusted capacity, which the stage allows, the next parasitics
   estimate finds no routes and the stage stops (EST-0005, run 22).
 - Leaf clock nets are estimated at M5's resistance in the tree stage and
-  routed on M2 and M3, so the clock arrives later after routing than the
-  tree stage planned, by branch.
+  routed on the signal layers, much of them on M2 and M3, so the clock
+  arrives later after routing than the tree stage planned, by branch.
 - The ECO has changed more than 1% of the nets on run 17's block (1.23%),
   mostly for hold buffers.
 - The scan enable tree, the budgets at global routing, the data slew limit
