@@ -150,6 +150,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(PSR_ROOT)/flow/global_route.tcl
 # tracks, and detailed routing then decides
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
+# The platform has no diode cell, so the global route stage's antenna
+# repair inserts nothing (GRT-0246 in every run). After a global route that
+# ended over the adjusted capacity it left the stage without routes, and
+# the next parasitics estimate stopped on EST-0005 (run 22; reproduced by
+# runs/r22_attempt/est0005.tcl). The stage skips it.
+export SKIP_ANTENNA_REPAIR = 1
+
 # ----------------------------------------------------------------------------
 # Run control
 # ----------------------------------------------------------------------------

@@ -93,6 +93,21 @@ track over (capacity 19, usage 20). The stage's next
    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
 
 In run 17 the incremental routes ended within capacity, and the same
-steps passed. A global route that ends with congestion in incremental
-mode therefore leaves the stage without routes for the estimate; the
-cause inside the router was not read.
+steps passed. ``est0005.tcl`` reproduces the failure on run 22's tree
+database: after a first route, an incremental route made to end over
+capacity and an empty incremental route, ``grt::have_routes`` still
+reads 1 and the estimate passes; after the stage's ``repair_antennas
+-iterations 5`` (which finds no diode cell in the platform, GRT-0246) it
+reads 0 and the estimate stops on EST-0005:
+
+.. code-block:: text
+
+   after congested incremental route: have_routes 1
+   after an empty incremental route: have_routes 1
+   after repair_antennas: have_routes 0
+   estimate failed: EST-0005
+
+Since the platform has no diode cell, the stage's antenna repair never
+inserted anything; ``flow/config.mk`` now sets ``SKIP_ANTENNA_REPAIR =
+1`` (commit after 51b3208). A global route stage with that setting has
+not run yet.

@@ -123,9 +123,11 @@ and the misses are listed in `signoff/pending`. What is still to be done:
   pack capture root's second level reads 64.4 ps with the global-route
   estimate and 26.5 ps at the tree stage; that estimate reads the clock
   spacing rule's capacitance 45% high (Run 22 record, section 3).
-- When an incremental route of the global route stage ends over the
-  adjusted capacity, which the stage allows, the next parasitics
-  estimate finds no routes and the stage stops (EST-0005, run 22).
+- When a route of the global route stage ends over the adjusted
+  capacity, which the stage allows, the stage's antenna repair left it
+  without routes and the next estimate stopped (EST-0005, run 22,
+  reproduced). The platform has no diode cell, so the stage now skips
+  that repair; no global route stage has run with the setting yet.
 - Leaf clock nets are estimated at M5's resistance in the tree stage and
   routed on the signal layers, much of them on M2 and M3, so the clock
   arrives later after routing than the tree stage planned, by branch.
