@@ -109,5 +109,5 @@ reads 0 and the estimate stops on EST-0005:
 
 Since the platform has no diode cell, the stage's antenna repair never
 inserted anything; ``flow/config.mk`` now sets ``SKIP_ANTENNA_REPAIR =
-1`` (commit after 51b3208). A global route stage with that setting has
+1`` (commit 1b02f11). A global route stage with that setting has
 not run yet.
