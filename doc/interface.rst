@@ -232,12 +232,20 @@ in request order for each port. The pair of index i lies in bank i mod 16.
 
 The latency of a read is the number of rising edges of ``clk`` from the
 edge that accepts the request to the edge that loads the response register
-(after which ``gd_rdN_rsp_valid`` is high for one cycle). Without a bank
-conflict it is 5 cycles for every bank and both ports. A conflict with the
-other read port or with an update on the same bank adds one cycle for each
-request served ahead of it, and the latency never exceeds 6 cycles for a
-request that meets at most one conflict. Ready falls while a port's hold
-buffer is full, so no request is lost.
+(after which ``gd_rdN_rsp_valid`` is high for one cycle). Without a
+conflict it is 5 cycles for every bank and both ports. A read meets no
+conflict when, at the edge that accepts it, no earlier request of its own
+port and no other request for its bank is still buffered in the engine,
+and no other request for its bank is accepted on that edge.
+
+A read waits for the earlier requests of its own port, so its response
+loads at least one edge after theirs. It also waits for an update of its
+bank accepted on an earlier edge, and for another request that wins its
+bank at the arbiter. An update waits in the same way for the earlier
+updates and for the reads of its bank accepted on an earlier edge, so
+waits can chain across banks, and no bound is given for a read with a
+conflict. Ready falls while a port's four-entry request buffer is full, so
+no request is lost.
 
 The table below gives the outcome where a read and an update meet on one
 pair.

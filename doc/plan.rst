@@ -394,9 +394,11 @@ Register   1.6 ns        2,375               On ``clk_csr`` (4 ns)
 4.3 Read latency
 ----------------
 
-A read takes 5 edges without a conflict (section 2.3). The bound is 6, so
-one cycle is left for a conflict or for an extra station if placement
-needs one.
+A read takes 5 edges without a conflict (section 2.3). The bound of 6
+cycles applies to reads without a bank conflict, so one cycle is left for
+an extra station if placement needs one. A read with a conflict waits for
+the requests ahead of it, and the Interface Specification (section 4)
+gives no bound for it.
 
 4.4 Track budget
 ----------------
