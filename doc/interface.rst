@@ -442,13 +442,12 @@ Bit  Name              Set by
 ------------------
 
 Each domain has its own reset pin, synchronized in that domain by two
-flip-flops and applied synchronously. The logic of a domain is in reset
-from the third rising edge of its clock after its reset pin falls until
-the third rising edge after it rises. While a domain is in reset, every
-ready and ``csr_ack`` that it drives is low and every valid is low, so no
-port accepts a transfer while the logic behind it is in reset. Transfers
-accepted before the domain entered reset are lost. The SRAM contents are
-not reset.
+flip-flops and applied synchronously. Every ready, valid and ``csr_ack``
+of a domain is low at each rising edge of its clock from the fifth after
+its reset pin falls to the fourth after it rises, so no port accepts a
+transfer while the logic behind it is in reset. A transfer on the fourth
+edge after the fall is lost, as are the transfers accepted before it. The
+SRAM contents are not reset.
 
 The table below gives what each reset alone does.
 
