@@ -114,9 +114,9 @@ The rows of the first review are listed below.
    * - R1-10
      - With M5 alone over the macro row the static drop is about 3.4%.
      - Serious
-     - M6 straps at 5.4 um and M7 at about 10.8 um over the macros, an M8 and
-       M9 mesh fed at points no more than 50 um apart, a drop budget by
-       layer.
+     - M6 straps at 5.4 um over the macros and M7 at 5.4 um over the strip,
+       an M8 and M9 mesh fed at points no more than 50 um apart, a drop
+       budget by layer.
      - Run 14 sign-off ``power`` and ``ir`` with the M9 feed points at the
        macro loads of the Design Plan, section 7, 111.2 mW at TT and a
        drop of 1.42% on VDD and 1.45% on VSS (2.5% allowed)

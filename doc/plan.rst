@@ -525,8 +525,8 @@ chip's own extraction of the wires at the block's ports.
 
 The grid uses M1 and M2 rails, M5 straps in the bands and over the macros
 at a pitch that reaches their M4 supply pins, VDD and VSS M6 straps over
-the macro row at a 5.4 um pitch, M7 straps at about 10.8 um, and an M8 and
-M9 mesh. The block's supply pins are on M9. Signals use M2 to M7. The
+the macro row at a 5.4 um pitch, M7 straps at 5.4 um, and an M8 and M9
+mesh. The block's supply pins are on M9. Signals use M2 to M7. The
 static drop is held to 2.5% of each rail. Each macro is analyzed at its
 Liberty power plus the specification's adder, which gives 4.0 mW for a
 ``fakeram_256x64`` (3.16 mW of Liberty power and 0.84 mW more) and 6.19 mW
