@@ -458,9 +458,10 @@ strip over the macro row on M6 and M7 with a non-default rule, with ribs
 into both bands. The SRAM clock pins are taken off the macro tree and hung
 on the register tree. Port registers are never behind a clock gate and must
 arrive within 30 ps of the mean at SS and FF. Registers that capture a core
-input within four cells get ribs of their own, which are landed 15 ps ahead
-of the mean, because the input delays count from the mean and every
-picosecond of lateness costs hold buffers at the pins. Hold repair may use
+input within four cells get ribs of their own, which are landed 10 ps ahead
+of the mean and held within 15 ps of it at SS, because the input delays
+count from the mean and every picosecond of lateness costs hold buffers at
+the pins. Hold repair may use
 the HB delay cells, which the flow bars everywhere else. Wide internal
 registers are gated with ``psr_clock_gate`` (an ICG cell with its test
 enable on ``scan_en``).
