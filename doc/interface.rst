@@ -181,12 +181,14 @@ counts as taken, and the version is OPEN in the save.
 -----------
 
 An update writes one register pair of one version. The command processor
-sends updates only for OPEN versions, and it retires a version only after
-the last update of that version has been accepted. An update accepted on
-an edge at or after the one that accepts the version's allocation takes
-effect. An update whose version is not OPEN when the engine checks it is
-dropped and sets ``ERROR.UPDATE_STATE``. A retire takes effect only after
-every update accepted on the same or an earlier edge has been checked.
+sends updates and descriptors only for OPEN versions, and it retires a
+version only after the last update of that version has been accepted. An
+update accepted on an edge at or after the one that accepts the version's
+allocation takes effect. An update whose version is not OPEN when the
+engine checks it is dropped and sets ``ERROR.UPDATE_STATE``. A retire takes
+effect only after every update accepted on the same or an earlier edge has
+been checked. A retire accepted on the edge that takes its number's offer
+takes effect.
 
 The command processor writes every pair that a descriptor's draw will read
 before that descriptor is accepted on ``cp_desc``. The engine does not
@@ -214,11 +216,13 @@ count.
 
 Each version has an 8-bit reference count. It rises by one on each
 ``gd_desc`` transfer of that version and falls by one on each ``gd_rel``
-transfer of it. A rise and a fall on the same edge leave it unchanged.
-Downstream sends exactly one release for each descriptor it accepted, never
-before the acceptance, and holds at most 255 unreleased descriptors of one
-version. A release of a version whose count is zero sets
-``ERROR.RELEASE_ZERO`` and is ignored.
+transfer of it. A rise and a fall on the same edge leave it unchanged at
+every value, so a release on the edge that accepts a descriptor of its
+version is legal also at a count of zero. Downstream sends exactly one
+release for each descriptor it accepted, never before the acceptance, and
+holds at most 255 unreleased descriptors of one version. Any other release
+of a version whose count is zero sets ``ERROR.RELEASE_ZERO`` and is
+ignored.
 
 A retire of a version that is not OPEN sets ``ERROR.RETIRE_STATE`` and is
 ignored.
