@@ -110,6 +110,10 @@ csr_ack     out   1      Acknowledge, high for one clk_csr cycle
 csr_rdata   out   32     Read data, valid while csr_ack is high
 ==========  ====  =====  ===================================================
 
+``csr_req`` may stay high after ``csr_ack`` to request the next transfer,
+with ``csr_we``, ``csr_addr`` and ``csr_wdata`` of that transfer from the
+cycle after ``csr_ack``.
+
 2.5 AXI4 master (east)
 ----------------------
 
