@@ -178,8 +178,9 @@ only while ``cp_ver_alloc_valid`` is high. A taken number reads OPEN from
 the edge that takes it.
 
 The offer is withdrawn (valid falls without a transfer) only when a save
-or a restore starts. An offer taken on the edge at which a save starts
-counts as taken, and the version is OPEN in the save.
+or a restore starts, a restore that its checks refuse included. An offer
+taken on the edge at which a save starts counts as taken, and the version
+is OPEN in the save.
 
 3.3 Updates
 -----------
@@ -277,12 +278,13 @@ the version of a read.
 5.1 Save
 --------
 
-A save is started by writing 1 to ``CTRL.SAVE`` while the engine is idle.
-The command processor starts a save only with its update, descriptor and
-retire interfaces idle and keeps them idle until ``STATUS.BUSY`` falls. A
-valid seen on ``cp_upd``, ``cp_desc`` or ``cp_ver_retire`` while its ready
-is held low by a save or a restore sets ``ERROR.PORT_CLOSED`` and is not
-taken. The save runs in four steps.
+A save is started by writing 1 to ``CTRL.SAVE`` while the engine is idle,
+and it uses the ``IMAGE_BASE`` held at its start. The command processor
+starts a save only with its update, descriptor and retire interfaces idle
+and keeps them idle until ``STATUS.BUSY`` falls. A valid seen on
+``cp_upd``, ``cp_desc`` or ``cp_ver_retire`` while its ready is held low
+by a save or a restore sets ``ERROR.PORT_CLOSED`` and is not taken. The
+save runs in four steps.
 
 1. The engine lowers ``cp_upd_ready``, ``cp_desc_ready`` and
    ``cp_ver_retire_ready``, withdraws the allocation offer and stops
@@ -315,26 +317,31 @@ to ``DESC_SLOTS``.
 
 A restore is started by writing 1 to ``CTRL.RESTORE`` while the engine is
 idle, after ``RESTORE_ARGS`` has been written with the live mask, open mask
-and count of the image at ``IMAGE_BASE``. It needs an empty queue, a count
-of at most ``DESC_SLOTS``, a count of zero if the live mask is zero, and at
-least as many FREE numbers (after the offer is withdrawn) as the live mask
-has bits. Otherwise it sets ``ERROR.RESTORE_ARGS`` before any AR and the
-engine stays idle.
+and count of the image at ``IMAGE_BASE``. It uses the ``IMAGE_BASE`` and
+``RESTORE_ARGS`` held at its start, and open bits outside the live mask are
+ignored. It needs an empty queue, a count of at most ``DESC_SLOTS``, a
+count of zero if the live mask is zero, and at least as many FREE numbers
+(after the offer is withdrawn) as the live mask has bits. A restore that
+fails these checks is refused. It too withdraws the offer and holds every
+ready low while its checks run, then sets ``ERROR.RESTORE_ARGS``, issues no
+AR and offers again.
 
 During a restore every ready is low, the allocation offer is withdrawn and
 ``gd_desc`` stays empty until the last beat has been written. Saved version
 v (in ascending order of the live mask) takes the lowest FREE numbers in
-ascending order, and the table is readable in ``RENUMBER``. These numbers
-read FREE in ``VERSION_STATE`` until the restore ends. Each returns
-OPEN or RETIRED as the open mask says. Bits 2:0 of each descriptor are
-rewritten through the table. The restored descriptors then leave on
-``gd_desc`` in image order.
+ascending order, and ``RENUMBER`` holds the new numbers before the
+restore's first AR. These numbers read FREE in ``VERSION_STATE`` until the
+restore ends. Each returns OPEN or RETIRED as the open mask says. Bits 2:0
+of each descriptor are rewritten through the table. The restored
+descriptors then leave on ``gd_desc`` in image order.
 
 If an R beat carries an error response, or a descriptor's tag is outside
 the live mask, the restore takes the remaining beats, returns every
 restored version to FREE, empties the queue and sets
 ``ERROR.RESTORE_RESPONSE`` or ``ERROR.RESTORE_TAG``, before any descriptor
-is offered on ``gd_desc``.
+is offered on ``gd_desc``. After the first error no later tag is checked,
+so ``RESTORE_TAG`` is set only by a bad tag on or before the first bad
+beat, while every beat with an error response sets ``RESTORE_RESPONSE``.
 
 5.3 Image format
 ----------------
@@ -357,7 +364,8 @@ versions.
   At k = 4 the descriptor therefore takes lanes 4 to 7 in even beats and
   0 to 3 in odd beats.
 * Beat b >= D carries the next 8 pairs.
-* A lane whose pair lies beyond P carries zeros.
+* A lane whose pair lies beyond P carries zeros in a save and is ignored
+  by a restore.
 
 The image has max(D, D + ceil((P - (8 - k) D) / 8)) beats. A full image at
 128 slots and 8 versions is 512 + 64 = 576 beats (36 KB), and the size
@@ -375,7 +383,9 @@ boundary). It is moved in INCR bursts of 64 beats (4 KB), burst j at
 multiple of 64 beats. Every burst has ID 0, so data returns in order. A
 save issues AW ahead of its data and a restore issues AR ahead and keeps
 RREADY high. With no backpressure from the slave, a save or a restore
-moves one beat per cycle from its first to its last beat.
+moves one beat per cycle from its first to its last beat. An image must
+end at or below the top of the 40-bit address space, because the burst
+address wraps to 0 beyond it.
 
 6. Registers
 ============
