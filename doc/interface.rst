@@ -406,7 +406,8 @@ The registers are listed below.
 =======  ==============  ======  ===========================================
 Address  Name            Access  Contents
 =======  ==============  ======  ===========================================
-0        CTRL            W       Bit 0 SAVE, bit 1 RESTORE: write 1 to start
+0        CTRL            W       Bit 0 SAVE, bit 1 RESTORE: write 1 to
+                                 start, reads as 0
 1        STATUS          R       Bit 0 BUSY, bit 1 SAVE_ACTIVE,
                                  bit 2 RESTORE_ACTIVE, bit 3 SAVE_DONE,
                                  bit 4 RESTORE_DONE
@@ -425,9 +426,23 @@ Address  Name            Access  Contents
 12       ID              R       0x5053_0001
 =======  ==============  ======  ===========================================
 
-``SAVE_DONE`` and ``RESTORE_DONE`` are set when a save or restore ends
-without an error and cleared when the next one starts. ``RENUMBER``
-resets to the identity (field v holds v).
+``IMAGE_BASE``, ``RESTORE_ARGS`` and ``SAVE_RESULT`` reset to 0, and
+``RENUMBER`` resets to the identity (field v holds v). ``SAVE_DONE`` and
+``RESTORE_DONE`` are set when a save or restore ends without an error.
+Both are cleared when a save starts or a restore passes its checks, and a
+restore that the checks refuse clears neither. ``SAVE_RESULT`` changes
+only when a save ends without an error. ``RENUMBER`` changes only when a
+restore passes its checks, and it keeps those numbers if the restore then
+fails.
+
+A register read counts a ``gd_desc`` or ``gd_rel`` transfer in
+``REF_COUNT_LO`` and ``REF_COUNT_HI``, and a ``cp_desc`` or ``gd_desc``
+transfer in ``QUEUE_COUNT``, when it takes effect 2 or more edges of
+``clk`` after the transfer. At 64 slots a descriptor is written in two
+halves, so ``QUEUE_COUNT`` counts a ``cp_desc`` transfer 3 edges after it,
+or 2 edges after the descriptor before it if that is later. During a
+restore ``QUEUE_COUNT`` counts the restored descriptors as they are
+written.
 
 6.3 Error bits
 --------------
