@@ -456,7 +456,8 @@ Bit  Name              Set by
                        both start bits set (nothing starts)
 1    PORT_CLOSED       A valid on cp_upd, cp_desc or cp_ver_retire while a
                        save or restore holds its ready low
-2    RELEASE_ZERO      A release of a version with a zero count
+2    RELEASE_ZERO      A release of a version with a zero count, except on
+                       an edge that accepts a descriptor of that version
 3    UPDATE_STATE      An update of a version that is not OPEN
 4    RETIRE_STATE      A retire of a version that is not OPEN
 5    SAVE_RESPONSE     A BRESP other than OKAY, or a BID other than 0
