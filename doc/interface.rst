@@ -110,6 +110,10 @@ csr_ack     out   1      Acknowledge, high for one clk_csr cycle
 csr_rdata   out   32     Read data, valid while csr_ack is high
 ==========  ====  =====  ===================================================
 
+``csr_req`` may stay high after ``csr_ack`` to request the next transfer,
+with ``csr_we``, ``csr_addr`` and ``csr_wdata`` of that transfer from the
+cycle after ``csr_ack``.
+
 2.5 AXI4 master (east)
 ----------------------
 
@@ -174,19 +178,22 @@ only while ``cp_ver_alloc_valid`` is high. A taken number reads OPEN from
 the edge that takes it.
 
 The offer is withdrawn (valid falls without a transfer) only when a save
-or a restore starts. An offer taken on the edge at which a save starts
-counts as taken, and the version is OPEN in the save.
+or a restore starts, a restore that its checks refuse included. An offer
+taken on the edge at which a save starts counts as taken, and the version
+is OPEN in the save.
 
 3.3 Updates
 -----------
 
 An update writes one register pair of one version. The command processor
-sends updates only for OPEN versions, and it retires a version only after
-the last update of that version has been accepted. An update accepted on
-an edge at or after the one that accepts the version's allocation takes
-effect. An update whose version is not OPEN when the engine checks it is
-dropped and sets ``ERROR.UPDATE_STATE``. A retire takes effect only after
-every update accepted on the same or an earlier edge has been checked.
+sends updates and descriptors only for OPEN versions, and it retires a
+version only after the last update of that version has been accepted. An
+update accepted on an edge at or after the one that accepts the version's
+allocation takes effect. An update whose version is not OPEN when the
+engine checks it is dropped and sets ``ERROR.UPDATE_STATE``. A retire takes
+effect only after every update accepted on the same or an earlier edge has
+been checked. A retire accepted on the edge that takes its number's offer
+takes effect.
 
 The command processor writes every pair that a descriptor's draw will read
 before that descriptor is accepted on ``cp_desc``. The engine does not
@@ -214,11 +221,13 @@ count.
 
 Each version has an 8-bit reference count. It rises by one on each
 ``gd_desc`` transfer of that version and falls by one on each ``gd_rel``
-transfer of it. A rise and a fall on the same edge leave it unchanged.
-Downstream sends exactly one release for each descriptor it accepted, never
-before the acceptance, and holds at most 255 unreleased descriptors of one
-version. A release of a version whose count is zero sets
-``ERROR.RELEASE_ZERO`` and is ignored.
+transfer of it. A rise and a fall on the same edge leave it unchanged at
+every value, so a release on the edge that accepts a descriptor of its
+version is legal also at a count of zero. Downstream sends exactly one
+release for each descriptor it accepted, never before the acceptance, and
+holds at most 255 unreleased descriptors of one version. Any other release
+of a version whose count is zero sets ``ERROR.RELEASE_ZERO`` and is
+ignored.
 
 A retire of a version that is not OPEN sets ``ERROR.RETIRE_STATE`` and is
 ignored.
@@ -232,12 +241,20 @@ in request order for each port. The pair of index i lies in bank i mod 16.
 
 The latency of a read is the number of rising edges of ``clk`` from the
 edge that accepts the request to the edge that loads the response register
-(after which ``gd_rdN_rsp_valid`` is high for one cycle). Without a bank
-conflict it is 5 cycles for every bank and both ports. A conflict with the
-other read port or with an update on the same bank adds one cycle for each
-request served ahead of it, and the latency never exceeds 6 cycles for a
-request that meets at most one conflict. Ready falls while a port's hold
-buffer is full, so no request is lost.
+(after which ``gd_rdN_rsp_valid`` is high for one cycle). Without a
+conflict it is 5 cycles for every bank and both ports. A read meets no
+conflict when, at the edge that accepts it, no earlier request of its own
+port and no other request for its bank is still buffered in the engine,
+and no other request for its bank is accepted on that edge.
+
+A read waits for the earlier requests of its own port, so its response
+loads at least one edge after theirs. It also waits for an update of its
+bank accepted on an earlier edge, and for another request that wins its
+bank at the arbiter. An update waits in the same way for the earlier
+updates and for the reads of its bank accepted on an earlier edge, so
+waits can chain across banks, and no bound is given for a read with a
+conflict. Ready falls while a port's four-entry request buffer is full, so
+no request is lost.
 
 The table below gives the outcome where a read and an update meet on one
 pair.
@@ -261,12 +278,13 @@ the version of a read.
 5.1 Save
 --------
 
-A save is started by writing 1 to ``CTRL.SAVE`` while the engine is idle.
-The command processor starts a save only with its update, descriptor and
-retire interfaces idle and keeps them idle until ``STATUS.BUSY`` falls. A
-valid seen on ``cp_upd``, ``cp_desc`` or ``cp_ver_retire`` while its ready
-is held low by a save or a restore sets ``ERROR.PORT_CLOSED`` and is not
-taken. The save runs in four steps.
+A save is started by writing 1 to ``CTRL.SAVE`` while the engine is idle,
+and it uses the ``IMAGE_BASE`` held at its start. The command processor
+starts a save only with its update, descriptor and retire interfaces idle
+and keeps them idle until ``STATUS.BUSY`` falls. A valid seen on
+``cp_upd``, ``cp_desc`` or ``cp_ver_retire`` while its ready is held low
+by a save or a restore sets ``ERROR.PORT_CLOSED`` and is not taken. The
+save runs in four steps.
 
 1. The engine lowers ``cp_upd_ready``, ``cp_desc_ready`` and
    ``cp_ver_retire_ready``, withdraws the allocation offer and stops
@@ -299,26 +317,31 @@ to ``DESC_SLOTS``.
 
 A restore is started by writing 1 to ``CTRL.RESTORE`` while the engine is
 idle, after ``RESTORE_ARGS`` has been written with the live mask, open mask
-and count of the image at ``IMAGE_BASE``. It needs an empty queue, a count
-of at most ``DESC_SLOTS``, a count of zero if the live mask is zero, and at
-least as many FREE numbers (after the offer is withdrawn) as the live mask
-has bits. Otherwise it sets ``ERROR.RESTORE_ARGS`` before any AR and the
-engine stays idle.
+and count of the image at ``IMAGE_BASE``. It uses the ``IMAGE_BASE`` and
+``RESTORE_ARGS`` held at its start, and open bits outside the live mask are
+ignored. It needs an empty queue, a count of at most ``DESC_SLOTS``, a
+count of zero if the live mask is zero, and at least as many FREE numbers
+(after the offer is withdrawn) as the live mask has bits. A restore that
+fails these checks is refused. It too withdraws the offer and holds every
+ready low while its checks run, then sets ``ERROR.RESTORE_ARGS``, issues no
+AR and offers again.
 
 During a restore every ready is low, the allocation offer is withdrawn and
 ``gd_desc`` stays empty until the last beat has been written. Saved version
 v (in ascending order of the live mask) takes the lowest FREE numbers in
-ascending order, and the table is readable in ``RENUMBER``. These numbers
-read FREE in ``VERSION_STATE`` until the restore ends. Each returns
-OPEN or RETIRED as the open mask says. Bits 2:0 of each descriptor are
-rewritten through the table. The restored descriptors then leave on
-``gd_desc`` in image order.
+ascending order, and ``RENUMBER`` holds the new numbers before the
+restore's first AR. These numbers read FREE in ``VERSION_STATE`` until the
+restore ends. Each returns OPEN or RETIRED as the open mask says. Bits 2:0
+of each descriptor are rewritten through the table. The restored
+descriptors then leave on ``gd_desc`` in image order.
 
 If an R beat carries an error response, or a descriptor's tag is outside
 the live mask, the restore takes the remaining beats, returns every
 restored version to FREE, empties the queue and sets
 ``ERROR.RESTORE_RESPONSE`` or ``ERROR.RESTORE_TAG``, before any descriptor
-is offered on ``gd_desc``.
+is offered on ``gd_desc``. After the first error no later tag is checked,
+so ``RESTORE_TAG`` is set only by a bad tag on or before the first bad
+beat, while every beat with an error response sets ``RESTORE_RESPONSE``.
 
 5.3 Image format
 ----------------
@@ -341,7 +364,8 @@ versions.
   At k = 4 the descriptor therefore takes lanes 4 to 7 in even beats and
   0 to 3 in odd beats.
 * Beat b >= D carries the next 8 pairs.
-* A lane whose pair lies beyond P carries zeros.
+* A lane whose pair lies beyond P carries zeros in a save and is ignored
+  by a restore.
 
 The image has max(D, D + ceil((P - (8 - k) D) / 8)) beats. A full image at
 128 slots and 8 versions is 512 + 64 = 576 beats (36 KB), and the size
@@ -359,7 +383,9 @@ boundary). It is moved in INCR bursts of 64 beats (4 KB), burst j at
 multiple of 64 beats. Every burst has ID 0, so data returns in order. A
 save issues AW ahead of its data and a restore issues AR ahead and keeps
 RREADY high. With no backpressure from the slave, a save or a restore
-moves one beat per cycle from its first to its last beat.
+moves one beat per cycle from its first to its last beat. An image must
+end at or below the top of the 40-bit address space, because the burst
+address wraps to 0 beyond it.
 
 6. Registers
 ============
@@ -380,7 +406,8 @@ The registers are listed below.
 =======  ==============  ======  ===========================================
 Address  Name            Access  Contents
 =======  ==============  ======  ===========================================
-0        CTRL            W       Bit 0 SAVE, bit 1 RESTORE: write 1 to start
+0        CTRL            W       Bit 0 SAVE, bit 1 RESTORE: write 1 to
+                                 start, reads as 0
 1        STATUS          R       Bit 0 BUSY, bit 1 SAVE_ACTIVE,
                                  bit 2 RESTORE_ACTIVE, bit 3 SAVE_DONE,
                                  bit 4 RESTORE_DONE
@@ -399,9 +426,23 @@ Address  Name            Access  Contents
 12       ID              R       0x5053_0001
 =======  ==============  ======  ===========================================
 
-``SAVE_DONE`` and ``RESTORE_DONE`` are set when a save or restore ends
-without an error and cleared when the next one starts. ``RENUMBER``
-resets to the identity (field v holds v).
+``IMAGE_BASE``, ``RESTORE_ARGS`` and ``SAVE_RESULT`` reset to 0, and
+``RENUMBER`` resets to the identity (field v holds v). ``SAVE_DONE`` and
+``RESTORE_DONE`` are set when a save or restore ends without an error.
+Both are cleared when a save starts or a restore passes its checks, and a
+restore that the checks refuse clears neither. ``SAVE_RESULT`` changes
+only when a save ends without an error. ``RENUMBER`` changes only when a
+restore passes its checks, and it keeps those numbers if the restore then
+fails.
+
+A register read counts a ``gd_desc`` or ``gd_rel`` transfer in
+``REF_COUNT_LO`` and ``REF_COUNT_HI``, and a ``cp_desc`` or ``gd_desc``
+transfer in ``QUEUE_COUNT``, when it takes effect 2 or more edges of
+``clk`` after the transfer. At 64 slots a descriptor is written in two
+halves, so ``QUEUE_COUNT`` counts a ``cp_desc`` transfer 3 edges after it,
+or 2 edges after the descriptor before it if that is later. During a
+restore ``QUEUE_COUNT`` counts the restored descriptors as they are
+written.
 
 6.3 Error bits
 --------------
@@ -415,7 +456,8 @@ Bit  Name              Set by
                        both start bits set (nothing starts)
 1    PORT_CLOSED       A valid on cp_upd, cp_desc or cp_ver_retire while a
                        save or restore holds its ready low
-2    RELEASE_ZERO      A release of a version with a zero count
+2    RELEASE_ZERO      A release of a version with a zero count, except on
+                       an edge that accepts a descriptor of that version
 3    UPDATE_STATE      An update of a version that is not OPEN
 4    RETIRE_STATE      A retire of a version that is not OPEN
 5    SAVE_RESPONSE     A BRESP other than OKAY, or a BID other than 0
@@ -434,13 +476,12 @@ Bit  Name              Set by
 ------------------
 
 Each domain has its own reset pin, synchronized in that domain by two
-flip-flops and applied synchronously. The logic of a domain is in reset
-from the third rising edge of its clock after its reset pin falls until
-the third rising edge after it rises. While a domain is in reset, every
-ready and ``csr_ack`` that it drives is low and every valid is low, so no
-port accepts a transfer while the logic behind it is in reset. Transfers
-accepted before the domain entered reset are lost. The SRAM contents are
-not reset.
+flip-flops and applied synchronously. Every ready, valid and ``csr_ack``
+of a domain is low at each rising edge of its clock from the fifth after
+its reset pin falls to the fourth after it rises, so no port accepts a
+transfer while the logic behind it is in reset. A transfer on the fourth
+edge after the fall is lost, as are the transfers accepted before it. The
+SRAM contents are not reset.
 
 The table below gives what each reset alone does.
 

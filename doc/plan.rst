@@ -394,9 +394,11 @@ Register   1.6 ns        2,375               On ``clk_csr`` (4 ns)
 4.3 Read latency
 ----------------
 
-A read takes 5 edges without a conflict (section 2.3). The bound is 6, so
-one cycle is left for a conflict or for an extra station if placement
-needs one.
+A read takes 5 edges without a conflict (section 2.3). The bound of 6
+cycles applies to reads without a bank conflict, so one cycle is left for
+an extra station if placement needs one. A read with a conflict waits for
+the requests ahead of it, and the Interface Specification (section 4)
+gives no bound for it.
 
 4.4 Track budget
 ----------------
@@ -456,9 +458,10 @@ strip over the macro row on M6 and M7 with a non-default rule, with ribs
 into both bands. The SRAM clock pins are taken off the macro tree and hung
 on the register tree. Port registers are never behind a clock gate and must
 arrive within 30 ps of the mean at SS and FF. Registers that capture a core
-input within four cells get ribs of their own, which are landed 15 ps ahead
-of the mean, because the input delays count from the mean and every
-picosecond of lateness costs hold buffers at the pins. Hold repair may use
+input within four cells get ribs of their own, which are landed 10 ps ahead
+of the mean and held within 15 ps of it at SS, because the input delays
+count from the mean and every picosecond of lateness costs hold buffers at
+the pins. Hold repair may use
 the HB delay cells, which the flow bars everywhere else. Wide internal
 registers are gated with ``psr_clock_gate`` (an ICG cell with its test
 enable on ``scan_en``).
@@ -523,8 +526,8 @@ chip's own extraction of the wires at the block's ports.
 
 The grid uses M1 and M2 rails, M5 straps in the bands and over the macros
 at a pitch that reaches their M4 supply pins, VDD and VSS M6 straps over
-the macro row at a 5.4 um pitch, M7 straps at about 10.8 um, and an M8 and
-M9 mesh. The block's supply pins are on M9. Signals use M2 to M7. The
+the macro row at a 5.4 um pitch, M7 straps at 5.4 um, and an M8 and M9
+mesh. The block's supply pins are on M9. Signals use M2 to M7. The
 static drop is held to 2.5% of each rail. Each macro is analyzed at its
 Liberty power plus the specification's adder, which gives 4.0 mW for a
 ``fakeram_256x64`` (3.16 mW of Liberty power and 0.84 mW more) and 6.19 mW
