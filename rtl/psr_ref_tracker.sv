@@ -145,56 +145,24 @@ module psr_ref_tracker #(
   end
 
   // --------------------------------------------------------------------------
-  // Release buffer
+  // Release register
   // --------------------------------------------------------------------------
 
-  logic [1:0] release_valid;
-  logic [2:0] release_id [2];
-  logic       release_write_select;
-  logic       release_read_select;
-  logic       release_push;
-  logic       release_pop;
-  logic [2:0] release_head;
-  logic [1:0] release_fill;
-  logic       release_room;
+  logic [7:0] release_stage;
 
-  // Release buffer control
-  assign release_push = gd_rel_valid & gd_rel_ready;
-  assign release_pop  = release_valid[release_read_select];
-  assign release_head = release_id[release_read_select];
-  assign release_fill = 2'(release_valid[0]) + 2'(release_valid[1]);
-
-  // Ready assumes a push whenever it is high, so it never needs the pin.
-  assign release_room = 2'(release_fill) + 2'(gd_rel_ready) <= 2'd1 + 2'(release_pop);
-
-  // The entry under the write select is empty while ready is high, so it
-  // loads without looking at the valid pin.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (gd_rel_ready && release_write_select == 1'(i)) begin
-        release_id[i] <= gd_rel_version;
-      end
-    end
-  end
-
-  // Release entries
+  // A release is registered one-hot straight from the pins, so it reaches
+  // the counts on the edge after its transfer, as an acceptance does through
+  // deq_valid. The register is emptied on every edge, so ready is just the
+  // registered rel_open and never waits for room.
   always_ff @(posedge clk) begin
     if (rst) begin
-      release_valid        <= '0;
-      release_write_select <= 1'b0;
-      release_read_select  <= 1'b0;
-      gd_rel_ready         <= 1'b0;
+      release_stage <= '0;
+      gd_rel_ready  <= 1'b0;
     end else begin
-      for (int i = 0; i < 2; i++) begin
-        if (release_push && release_write_select == 1'(i)) begin
-          release_valid[i] <= 1'b1;
-        end else if (release_pop && release_read_select == 1'(i)) begin
-          release_valid[i] <= 1'b0;
-        end
+      for (int v = 0; v < 8; v++) begin
+        release_stage[v] <= gd_rel_valid & gd_rel_ready & gd_rel_version == 3'(v);
       end
-      release_write_select <= release_write_select ^ release_push;
-      release_read_select  <= release_read_select ^ release_pop;
-      gd_rel_ready         <= rel_open & release_room;
+      gd_rel_ready <= rel_open;
     end
   end
 
@@ -205,12 +173,11 @@ module psr_ref_tracker #(
   logic [7:0] count [8];
   logic [7:0] count_zero;
   logic [7:0] deq_mask;
-  logic [7:0] release_decode;
-  logic [7:0] release_stage;
-  logic [7:0] release_mask;
+  logic [7:0] count_up;
+  logic [7:0] count_down;
   logic       release_zero;
 
-  // Acceptance and release decode
+  // Acceptance decode
   always_comb begin
     deq_mask = '0;
     if (deq_valid) begin
@@ -225,27 +192,12 @@ module psr_ref_tracker #(
     end
   end
 
-  always_comb begin
-    release_decode = '0;
-    if (release_pop) begin
-      release_decode[release_head] = 1'b1;
-    end
-  end
-
-  // The popped release is registered as a one-hot mask, to keep the head
-  // select out of the count update.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      release_stage <= '0;
-    end else begin
-      release_stage <= release_decode;
-    end
-  end
-
-  // A release reaches the counts at least an edge after an acceptance on
-  // its own edge, so a zero count here means nothing was held.
-  assign release_mask = release_stage & ~count_zero;
-  assign release_zero = |(release_stage & count_zero);
+  // A release and an acceptance of one version on one edge cancel here, at
+  // any count. A release at zero is an error only without that acceptance,
+  // because downstream may release a descriptor on the edge that accepts it.
+  assign count_up     = deq_mask & ~release_stage;
+  assign count_down   = release_stage & ~deq_mask & ~count_zero;
+  assign release_zero = |(release_stage & ~deq_mask & count_zero);
 
   // Count update
   always_ff @(posedge clk) begin
@@ -256,9 +208,9 @@ module psr_ref_tracker #(
       rel_zero_pulse <= 1'b0;
     end else begin
       for (int v = 0; v < 8; v++) begin
-        if (deq_mask[v] && !release_mask[v]) begin
+        if (count_up[v]) begin
           count[v] <= count[v] + 8'd1;
-        end else if (release_mask[v] && !deq_mask[v]) begin
+        end else if (count_down[v]) begin
           count[v] <= count[v] - 8'd1;
         end
       end
@@ -712,7 +664,7 @@ module psr_ref_tracker #(
 
   assign idle_now = alloc_idle
                   & retire_valid == '0 & ~cp_ver_retire_ready
-                  & release_valid == '0 & release_stage == '0
+                  & release_stage == '0
                   & enqueues_pending == '0 & ~desc_accepted_pulse
                   & ~enq_valid & ~deq_valid & ~slots_changed;
 
