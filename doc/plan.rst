@@ -41,7 +41,7 @@ u_store.u_port[P]  psr_read_port (2)                      Read request buffer, h
 u_queue            psr_desc_queue                         ``cp_desc`` and ``gd_desc`` edge registers, pointers,
                                                           ``g_rf[R].u_rf`` (``psr_rf_128x64``)
 u_tracker          psr_ref_tracker                        Slot tags, match matrix, version states, counts,
-                                                          allocation offer, retire and release buffers
+                                                          allocation offer, retire buffer, release register
 u_seq              psr_seq                                Save and restore phases, burst addresses
 u_pack             psr_pack                               Lanes into beats, W buffer
 u_unpack           psr_unpack                             Beats into lanes, renumbering, restore checks
@@ -208,8 +208,8 @@ The tracker keeps a valid bit and a 3-bit tag for every slot in flops. Each
 cycle it decodes every valid slot's tag into a row of the match matrix and
 ORs each column into the registered queued mask. It holds the version
 states, the 8-bit counts, the allocation output register (two entries of
-offered numbers), the ``cp_ver_retire`` and ``gd_rel`` edge buffers, and the
-renumbering table.
+offered numbers), the ``cp_ver_retire`` edge buffer, the ``gd_rel`` one-hot
+register and the renumbering table.
 
 A retire waits in its buffer until every update and descriptor accepted on
 the same or an earlier edge has been checked by the store or has reached
@@ -262,9 +262,10 @@ On ``save_commit_pulse`` every slot becomes invalid, and each version in
 ``restore_begin_pulse`` the lowest FREE numbers are given to the bits of
 ``restore_mask`` in ascending order, held apart from FREE, and written to
 ``renumber`` two edges later, because the ranks are registered first. The
-other entries of ``renumber`` keep their values. A release passes a one-hot
-register before it reaches the counts, so that the buffer's head select
-stays out of the count adder.
+other entries of ``renumber`` keep their values. A ``gd_rel`` transfer is
+decoded into a one-hot register that the counts read on the next edge,
+the same edge on which a ``gd_desc`` transfer reaches them, so a rise and a
+fall of one version cancel at every count.
 
 2.6 Sequencer, pack and unpack
 ------------------------------
