@@ -75,10 +75,12 @@ module psr_csr (
   // Request edge
   // --------------------------------------------------------------------------
 
-  // The edge detector restarts from zero after a core reset, so a request
-  // still held by the bridge is performed once the reset ends.
+  // xack doubles as the performed flag of the held request. The core reset
+  // leaves it alone, because the bridge takes a falling xack as the end of a
+  // transfer, so it falls only after the request does (at power-up, once the
+  // register port reset drops xreq). No access is made in reset, so a
+  // request not yet performed waits for the reset to end.
   logic xreq_sync;
-  logic xreq_seen_q;
   logic access;
   logic write;
 
@@ -90,17 +92,11 @@ module psr_csr (
     .q     (xreq_sync)
   );
 
-  assign access = xreq_sync & ~xreq_seen_q;
+  assign access = xreq_sync & ~xack & ~rst;
   assign write  = access & xwe;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      xreq_seen_q <= 1'b0;
-      xack        <= 1'b0;
-    end else begin
-      xreq_seen_q <= xreq_sync;
-      xack        <= access | (xack & xreq_sync);
-    end
+    xack <= xreq_sync & (xack | ~rst);
   end
 
   // --------------------------------------------------------------------------
