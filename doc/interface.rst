@@ -497,7 +497,9 @@ Read ports, gd_desc, gd_rel     Idle, ready low                            Uncha
 cmdb feedthrough                Runs on (no reset)                         Unchanged
 ==============================  =========================================  =======================================
 
-A register transfer that is cut by ``rst_csr_n`` may or may not have taken
+A register transfer that the core performed before its reset is
+acknowledged after the reset ends, and the reset clears what it wrote. A
+register transfer that is cut by ``rst_csr_n`` may or may not have taken
 effect. At power-up both resets must be low together for at least 4
 cycles of the slower clock, because the core samples the register port's
 request as soon as it leaves reset. After either reset the first transfer can start on the first edge
