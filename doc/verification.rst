@@ -21,6 +21,11 @@ The checks below run in every run:
 
 * every read response against the pair's old or new value, by the ordering
   table of the Interface Specification (section 4), in request order,
+* reads of one pair on both ports accepted on one edge returning the same
+  data (same table),
+* every reference count at most 255 after the acceptances and releases of
+  each edge, a release on the edge that accepts a descriptor of its version
+  being applied after the acceptance (section 3.5),
 * every descriptor on ``gd_desc`` exactly once and in order,
 * the allocation offer stable while valid, FREE, and the lowest number that
   was FREE 6 edges earlier (3 edges for the engine to see the FREE state,
@@ -50,11 +55,11 @@ PSR Design Review Table.
      - 3, 4, 5, 8
      - R1-07, R1-13
    * - conflicts
-     - Every pair of requesters on every bank, one-bank streams, update and read of one pair at every offset, an update 4 cycles after a read that is held on a busy bank
+     - Every pair of requesters on every bank, one-bank streams, update and read of one pair at every offset, an update 4 cycles after a read that is held on a busy bank, reads of one pair on both ports meeting updates of it on every bank and in random traffic on three pairs
      - 4
      - R1-08
    * - resets
-     - Each reset alone in traffic, in a save and in a restore, minimum-length resets alone and together at every cycle of a register transfer, power-up, the test-mode bypass
+     - Each reset alone in traffic, in a save and in a restore, minimum-length resets alone and together at every cycle of a register transfer, power-up, the test-mode bypass, a core reset of 4 to 6 cycles at every core cycle of a held register read followed by another transfer or an idle gap
      - 2.1, 7
      - R1-06, R2-03
    * - preempt
@@ -66,13 +71,50 @@ PSR Design Review Table.
      - 5, 6
      - R1-05, R1-12, R1-14, R2-04
    * - refcount
-     - Release orders including a release on an acceptance edge, release at zero, retire and enqueue on one edge, a retire behind a full queue, allocation with ready held high
+     - Release orders including a release on an acceptance edge, release at zero, retire and enqueue on one edge, a retire behind a full queue, allocation with ready held high, releases on acceptance edges at counts 0, 100 and 255 with REF_COUNT read across them
      - 3
      - R1-01, R1-07, R1-16, R1-17, R2-01
    * - random (seeds 1 to 3)
      - Constrained-random traffic with saves, restores, held references and AXI backpressure
      - all
      - all, through the monitors
+
+2.1 Meeting requests
+--------------------
+
+The cases below check rules where requests meet on one edge. Each is named
+in its failure messages.
+
+==============================  =========  =====================================================
+Case                            Run        Check
+==============================  =========  =====================================================
+both_ports_meet_update          conflicts  On every bank and in both port orders, an update
+                                           and a read on one port, an update and a read on the
+                                           other, then an update and reads on both ports, on
+                                           three consecutive edges. The two reads of the third
+                                           edge return the same data. A burst of 600 random
+                                           cycles on three pairs of two banks follows, with
+                                           reads of one pair issued on both ports together,
+                                           and at least 96 such pairs of reads are compared.
+core_reset_in_register_read     resets     A read of VERSION_STATE with rst_n low for 4, 5 and
+                                           6 core cycles from each of the first 30 core cycles
+                                           after csr_req rises, rst_csr_n high. The read
+                                           returns the state from before or after the reset.
+                                           A following read of ID returns 5053_0001, a
+                                           following write of IMAGE_BASE_LO reads back, and in
+                                           an idle gap no csr_ack comes.
+release_on_acceptance_edge      refcount   Every accepted descriptor of one version is held.
+                                           Runs of four acceptances, each with a release on its
+                                           edge, are moved over 36 core cycles from the posting
+                                           of a REF_COUNT read, at counts 0, 100 and 255, and
+                                           every read returns the unchanged count. A single
+                                           meet at 254 and at 255 leaves the count unchanged,
+                                           and ERROR holds no RELEASE_ZERO.
+==============================  =========  =====================================================
+
+A write of IMAGE_BASE_LO raised before the core entered reset may have been
+performed ahead of the reset (Interface Specification, section 7.1), so it
+may also read back as the reset value.
 
 3. Protocol model cases
 =======================
@@ -264,6 +306,10 @@ The weaknesses below are known.
 * Read latency is checked exactly only for isolated conflicts. In dense
   traffic it is bounded between 5 and 32 cycles.
 * No register port reset is applied during a restore.
+* A register read performed twice across a core reset is seen only through
+  the transfer after it, because a read has no side effect.
+* Reads of one pair on both ports are compared only when both are accepted
+  on one edge and the model holds the pair's data.
 * The count of descriptors leaving after a save starts begins at the
   register acknowledge, so it is a lower bound.
 * The inputs reach the design 50 ps after the bench drives them, so that
