@@ -97,7 +97,7 @@ both_ports_meet_update          conflicts  On every bank and in both port orders
                                            reads of one pair issued on both ports together,
                                            and at least 96 such pairs of reads are compared.
 core_reset_in_register_read     resets     A read of VERSION_STATE with rst_n low for 4, 5 and
-                                           6 core cycles from each of the first 30 core cycles
+                                           6 core cycles from each of the first 30 core edges
                                            after csr_req rises, rst_csr_n high. The read
                                            returns the state from before or after the reset.
                                            A following read of ID returns 5053_0001, a
