@@ -229,7 +229,9 @@ module psr_store (
   // Reads and updates of one bank reach the SRAM in acceptance order,
   // because a request queued behind its own port could otherwise be passed
   // by a later one of the other kind. A head is held while an older request
-  // of the other kind to its bank is queued. Read slot r is 4 p + s.
+  // of the other kind to its bank is queued. An update also goes ahead of
+  // every read of its bank accepted on the same edge, so that it cannot land
+  // between two such reads of one pair. Read slot r is 4 p + s.
   logic [3:0]  upd_freed;
   logic [7:0]  rd_freed;
   logic [3:0]  upd_slot_fresh;
@@ -277,7 +279,7 @@ module psr_store (
             upd_waits_next = rd_slot_valid[r] && !rd_slot_fresh[r] && same_bank;
           end
           if (rd_slot_fresh[r]) begin
-            rd_waits_next = upd_slot_valid[u] && !upd_slot_fresh[u] && same_bank;
+            rd_waits_next = upd_slot_valid[u] && same_bank;
           end
         end
       end
@@ -310,8 +312,9 @@ module psr_store (
       assign upd_here[u] = upd_slot_valid[u] && !upd_freed[u] && (upd_slot_bank[4 * u +: 4] == 4'(k));
     end
 
+    // Update mask with the update taken on this edge
     assign rd_queued_next[k]  = (rd_here != 8'd0);
-    assign upd_queued_next[k] = (upd_here != 4'd0);
+    assign upd_queued_next[k] = (upd_here != 4'd0) || (upd_push && (cp_upd_index[3:0] == 4'(k)));
   end
 
   always_ff @(posedge clk) begin
