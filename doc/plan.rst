@@ -86,7 +86,9 @@ still buffered. Without this rule a read queued behind its own port's
 delayed request can be passed by a later update of the same pair, which
 breaks the ordering table of the Interface Specification (section 4) when
 all three requesters meet on one bank. With it, a read and an update of one
-bank accepted on different edges reach the macro in acceptance order. A
+bank accepted on different edges reach the macro in acceptance order, and
+an update goes ahead of the reads of its bank accepted on the same edge, so
+reads of one pair on both ports on one edge return the same data. A
 new head that fails this check is granted and then cancelled at the
 station one cycle later, so that the check stays off the grant wire. The
 read pipeline is listed below, counted from the edge E that accepts the
