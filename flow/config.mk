@@ -150,6 +150,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(PSR_ROOT)/flow/global_route.tcl
 # tracks, and detailed routing then decides
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
+# Clock nets are routed first and by resistance. In the stock order the
+# congestion passes detoured the upper clock nets: the gated root of
+# u_unpack.restore_data, 105 um between its pins, took 344 um and its stage
+# 131 ps, and with the SDC read again the stage read hold -116 ps and setup
+# -171 ps. Routed this way it took 127 um, and the same reading gave hold
+# -3.0 ps and setup -8.3 ps (Run 23 record).
+export ENABLE_RESISTANCE_AWARE = 1
+
 # The platform has no diode cell, so the global route stage's antenna
 # repair inserts nothing (GRT-0246 in every run). After a global route that
 # ended over the adjusted capacity it left the stage without routes, and
