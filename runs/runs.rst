@@ -49,6 +49,8 @@ r19 ECO of run 17    ECO sign-off  +16.2      n/r        +6.9      0         0  
 r20 stopped          tree          +22.0      n/r        +9.8      n/r       n/r  n/r         r20_stopped/README
 r22 attempt          tree          +12.1      n/r        +9.4      n/r       n/r  n/r         r22_attempt/README
 r22 attempt          global route  +19.5      n/r        -35.1     n/r       n/r  n/r         r22_attempt/README
+r23 stock order      global route  -171.4     n/r        -116.0    0         n/r  n/r         r23_grt_clock/README
+r23 resistance order global route  -8.3       n/r        -3.0      0         n/r  n/r         r23_grt_clock/README
 ===================  ============  =========  =========  ========  ========  ===  ==========  ==================
 
 Hold is negative at placement because the tree and hold repair come
@@ -84,5 +86,8 @@ routed ``base`` (``r19_eco_run17/README``). Runs 20 and 21 were release
 attempts stopped in global routing and in global placement
 (``r20_stopped/README``). Run 22, the next attempt, failed in the global
 route stage, after its hold repair, on EST-0005 (``r22_attempt/README``).
+Run 23 routes run 22's tree database globally in the stock order and in
+the resistance-aware order, before any repair, with the SDC read again
+(``r23_grt_clock/README``).
 Run 05 starts
 from the placement of run 04. Synthesis cell counts are in the r01 record.
