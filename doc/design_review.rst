@@ -34,10 +34,12 @@ The rows of the first review are listed below.
        the same way.
      - Serious
      - An 8-bit count per version, up on each ``gd_desc`` transfer, down on
-       each ``gd_rel``, unchanged when both happen in one cycle. A release at
-       count zero is an error.
-     - Bench ``refcount``, run 13 sign-off; tracker model, no error
-       (Protocol Models, section 7)
+       each ``gd_rel``, unchanged when both happen in one cycle at any count,
+       0 and 255 included. Both reach the count on the edge after their
+       transfer. Any other release at count zero is an error.
+     - Bench ``refcount`` (its case ``release_on_acceptance_edge`` meets at
+       0, 100, 254 and 255); tracker model, no error (Protocol Models,
+       section 7)
    * - R1-02
      - A save frees every version, so a version that downstream still reads
        is reallocated and its late release corrupts the next context's

@@ -227,6 +227,20 @@ mutant checks pass on the changed RTL with the locked bench (28 of 30 and
 cells where it gave 47,931 for the RTL of release 1.0.1, counted the same
 way, since the AND-OR select maps smaller than the 8:1 multiplexers. The outline is unchanged.
 
+Three faults found in simulation after that were mended at their causes.
+Each has a bench case that fails on the RTL of commit e84e588 and passes
+now.
+
+| Unit | Fault | Mend | Bench case |
+|---|---|---|---|
+| `u_tracker` | A `gd_rel` transfer reached a version's count one edge after a `gd_desc` transfer of the same edge, so at 255 the rise wrapped the count to 0 and the fall then set RELEASE_ZERO, and REF_COUNT read one high for a cycle at every meeting | The release's one-hot register loads from the `gd_rel` pins, so both reach the count on the edge after their transfer, and the two-entry release buffer is gone | `refcount`, `release_on_acceptance_edge` |
+| `u_csr` | A core reset cleared the register port's acknowledge in the middle of a transfer, so the held request was performed again after the reset and its acknowledge ended the bridge's next transfer, whose own access was never made | The acknowledge is kept through a core reset until the synchronized request falls, and no access is made in reset | `resets`, `core_reset_in_register_read` |
+| `u_store` | A read and an update of one bank accepted on the same edge were ordered by arbitration alone, so the two ports' reads of one pair on one edge could return different updates | A read is ordered after an update of its bank accepted on its own edge, in the order flags and in the fresh-head check | `conflicts`, `both_ports_meet_update` |
+
+With them the bench passes all nine runs, coverage is 99.8% of lines and
+of branches, and the mutants check passes with 28 of 30 and 18 of 20
+(`make test` at commit 8981f52).
+
 ## Own checks
 
 `make checks` runs the checks that the sign-off command does not make,
