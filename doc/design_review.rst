@@ -11,7 +11,7 @@ below gives a failing case that the review worked through, its severity,
 the fix now in the design or the reason for none, and the testbench run
 or flow run that covers it, with the figure of that run. Bench runs are
 named by their ``+test`` argument, and every bench run named below passed
-in the sign-off of run 13 (bench, 13 of 13 items).
+on the RTL of commit 8981f52 (``make test``, bench 13 of 13 items).
 
 2. First review
 ===============
