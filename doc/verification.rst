@@ -150,51 +150,36 @@ figure on a full 576-beat image that the bench writes into the slave.
 5. Coverage and mutants
 =======================
 
-Coverage over all runs is 99.8% of lines (1,179 of 1,181) and 99.8% of
-branches (421 of 422) in run 11's sign-off. ``signoff`` caught 27 of 30
-mutants over all modules and 18 of 20 in control logic in the same run.
-After the bench case of section 5.2 was added, the mutants check run
-alone on the same draw (``build/signoff/mut_mutants``) caught 28 of 30
-and 18 of 20, with mutant 27 caught by run ``conflicts``. The sign-off of
-run 13, the release run, gave the same coverage and caught 28 of 30 and
-18 of 20, with the survivors 2, 18, 107 and 108, and so did run 14, the
-release run of release 1.0.1.
-
-After the pack unit's entry select was rebuilt (one-hot select rings in
-place of the read pointer), the lock, design, bench, coverage and
-mutants checks were run on the changed RTL with the locked bench. The
-draw took one mutant in the pack's select rings, which the workload run
-catches, and shifted the numbering, so the survivor of ``psr_store.sv``
-line 598 is numbered 19 there. The survivors are the same four changes,
-and the figures are unchanged: 28 of 30, 18 of 20, 99.8% of lines and
-branches. ``make pack-equiv`` proves the changed unit equal to its
-release 1.0.1 RTL at every output from reset. ``make mutant-proofs``
-was run again on the changed RTL (commit 8f676ad) and answered all five
-survivors as before: mutants 2 and 18 proved in 109 s and 497 s, 107 and
-108 in 400 s and 332 s, and mutant 27 killed by its bench case.
+Coverage over all runs is 99.8% of lines (1,170 of 1,172) and 99.8% of
+branches (416 of 417) with ``make test`` at commit 8981f52, where
+``signoff`` caught 28 of 30 mutants over all modules and 18 of 20 in
+control logic. That draw numbers its four survivors 2, 19, 106 and 107.
+They are the changes that run 11's draw numbered 2, 18, 107 and 108, and
+this section keeps run 11's numbers. ``make pack-equiv`` proves the pack
+unit equal to its release 1.0.1 RTL at every output from reset.
 
 Each of run 11's five survivors has been answered by a proof that no
 output of the block differs, or by a bench case that fails on it. The
 answers are listed below. ``make mutant-proofs`` (``formal/formal.mk``,
 outside CI) applies each patch of ``formal/mutants`` to a copy of the RTL
-under ``build/formal`` and repeats every answer, and the times are those
-of one such run.
+under ``build/formal`` and repeats every answer. The times are those of
+its run on the RTL of commit 8981f52, which answered all five.
 
 ======  ==========================================  ================================  ==========================
 Mutant  Change                                      Answer                            Engine and time
 ======  ==========================================  ================================  ==========================
 2       ``psr_unpack.sv`` line 226,                 Proved, no output differs         abc pdr after &scorr,
-        ``restore_valid`` loses its reset                                             116 s
-18      ``psr_store.sv`` line 598,                  Proved, no output differs         abc pdr after &scorr,
-        ``save_macro_valid`` resets to 1                                              402 s
-27      ``psr_store.sv`` line 277, update slot 1    Killed by bench case              Run ``conflicts``
+        ``restore_valid`` loses its reset                                             155 s
+18      ``psr_store.sv`` line 601,                  Proved, no output differs         abc pdr after &scorr,
+        ``save_macro_valid`` resets to 1                                              1,057 s
+27      ``psr_store.sv`` line 279, update slot 1    Killed by bench case              Run ``conflicts``
         no longer waits for an older read in        ``late_update_on_busy_bank``
         slot 2 of port 0 on its bank
-107     ``psr_ref_tracker.sv`` line 510,            Proved, no output differs         smtbmc z3, k-induction
-        ``reserved`` not cleared at a commit or                                       of depth 3, 344 s
+107     ``psr_ref_tracker.sv`` line 462,            Proved, no output differs         smtbmc z3, k-induction
+        ``reserved`` not cleared at a commit or                                       of depth 3, 560 s
         an abort
 108     ``psr_seq.sv`` line 526, the image          Proved, no output differs except  smtbmc z3, k-induction
-        snapshot taken on every quiet cycle of      AWLEN and ARLEN while AWVALID     of depth 3, 328 s
+        snapshot taken on every quiet cycle of      AWLEN and ARLEN while AWVALID     of depth 3, 573 s
         the read drain                              and ARVALID are low
 ======  ==========================================  ================================  ==========================
 

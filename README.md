@@ -239,7 +239,9 @@ now.
 
 With them the bench passes all nine runs, coverage is 99.8% of lines and
 of branches, and the mutants check passes with 28 of 30 and 18 of 20
-(`make test` at commit 8981f52).
+(`make test` at commit 8981f52). `make mutant-proofs` on that RTL proves
+the four survivors equivalent again and kills the fifth of run 11 with its
+bench case.
 
 ## Own checks
 
