@@ -289,7 +289,9 @@ The weaknesses below are known.
   margin, the landing mask and the length of the read drain). This was
   reasoned, not tested.
 * Read latency is checked exactly only for isolated conflicts. In dense
-  traffic it is bounded between 5 and 32 cycles.
+  traffic the bench only holds it between 5 and 32 cycles, a check of its
+  own, since the Interface Specification gives no bound for a read with a
+  conflict.
 * No register port reset is applied during a restore.
 * A register read performed twice across a core reset is seen only through
   the transfer after it, because a read has no side effect.
