@@ -483,7 +483,10 @@ repair. The global router gives the clock layers (M4 to M7) only to clock
 nets that drive no register, so leaf nets take M2 and M3 as well, and the
 mean arrival moves about 37 ps later after global routing; the global
 route stage therefore reads the SDC again after its first route, before
-its repairs.
+its repairs. Global routing routes the clock nets first and by
+resistance, because the congestion passes otherwise detour the gated
+roots and their halves to several times their length, which makes the
+gated branches late by tens of picoseconds.
 
 6.2 Resets
 ----------

@@ -11,90 +11,92 @@ one flat ASAP7 block at 1.125 GHz (889 ps) with 20 SRAM macros and about
 50,000 cells, built with OpenROAD-flow-scripts and the project's own Tcl
 hooks.
 
-![PSR final layout by unit, runs 13 and 14](runs/psr_final.png)
+![PSR final layout by unit, run 24](runs/r24_signoff/psr_final.png)
 
-*Final layout of release 1.0.1 (run 14, the same layout as run 13's),
-423.36 x 105.84 um, cells colored by unit, with the 16 state banks and 4
+*Final layout of run 24 (the current commit's, not signed off), 423.36 x
+105.84 um, cells colored by unit, with the 16 state banks and 4
 descriptor memories on the macro row and the AXI4 master at the east
-edge. Drawn by `make picture`.*
+edge. Drawn by `make picture`. The layout of release 1.0.1 is
+`runs/psr_final.png`.*
 
 ## Status
 
-Release 1.0.1, commit d488d84, is signed off. Its release run, run 14,
-one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from a fresh clone
-of that commit with an empty `build/`, ended **SIGNOFF PASS** with all 29
-applicable checks passed and all eight own checks passed, and
-`signoff/pending` was absent at that commit (record in `runs/r14_signoff`). Release
-1.0.1 keeps the layout of release 1.0 and corrects the limits file, whose
-macro power adder of 0.0 mW for the register file sign-off's `power` and
-`ir` checks had refused. Both checks now measure the block.
+The current commit is not signed off. Its layout is that of run 24, one
+uninterrupted `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of
+commit 8981f52 with an empty `build/`. That commit holds the three RTL
+mends of section RTL freeze and the flow of section Flow work since
+release 1.0.1, and the current commit changes only documents, records and
+`signoff/pending`. Sign-off of run 24's layout passed 26 checks and
+failed two: `slack`, on one hold endpoint at FF (-2.0 ps, a scan hop in
+the store), and `electrical`, only because the pending rows of that commit
+still named slew misses that the layout no longer has. With the
+pending rows of the current commit, sign-off of the same layout ended
+**SIGNOFF OPEN**, with 28 checks passed and `slack` and `goals` open on
+that hold endpoint and on the goals of +20 ps setup and +8 ps hold. The
+own checks passed, eight of eight.
+The record is `runs/r24_signoff`.
 
-Work toward release 1.1 (section Release 1.1 work below) has changed the
-RTL of the pack unit, the scan enable tree and scan outputs in placement,
-the clock tree stage, the global route stage, the ECO and the data
-transition limit since that commit, and has not yet produced a
-signed-off layout: the latest release attempt, run 22, stopped in global
-routing. `make signoff` at the current commit is therefore not signed
-off. The figures in this section and the next are those of release
-1.0.1.
+Release 1.0.1, commit d488d84, is the last signed-off release (run 14,
+SIGNOFF PASS, record in `runs/r14_signoff`), and it stays buildable from
+its commit. The integration notes and the bus plan still give the figures
+of its layout (run 13), while the committed abstract `views/psr.lef` is
+equal to the one that run 24 built.
 
 The sign-off command's own notes say what its checks leave out, listed in
-the run's record: ASAP7 has no LVS deck (the GDS is traced to
-the cells' pins), the DRC deck runs on 95 of 473 windows per draw
-(266 windows with eight more draws, all clean), 14 of 45,388
+the run's record: ASAP7 has no LVS deck (the GDS is traced to the cells'
+pins), the DRC deck runs on 95 of 473 windows per draw, some
 RTL-to-netlist compare points rest on random simulation, and macro timing
 and power are estimates.
 
-The targets of the PSR Design Plan against what run 14 measured are listed
-below.
+The targets of the PSR Design Plan against what run 24 and run 14
+measured are listed below.
 
-| Target | Required | Measured | Run |
+| Target | Required | Run 24 (current) | Run 14 (release 1.0.1) |
 |---|---|---|---|
-| Core clock at SS with OCV | 889 ps, slack >= 0 | +7.8 ps setup at SS | r14 sign-off |
-| Hold at every corner | slack >= 0 | +3.3 ps at FF, +9.7 ps at TT, +10.4 ps at SS | r14 sign-off |
-| Static IR drop | <= 2.5% per rail | 1.42% VDD, 1.45% VSS (9.92 and 10.2 mV at `u_queue.g_rf[1]`) | r14 sign-off `ir` |
-| Save throughput | >= 1000 beats per kcycle | 1000 | bench `workload`, r14 sign-off |
-| Restore throughput | >= 1000 beats per kcycle | 1000 | bench `workload`, r14 sign-off |
-| State read latency, farthest bank | <= 6 cycles | 5 | bench `workload`, r14 sign-off |
-| Feedthrough latency | exactly 2 cycles | 2 | bench `workload`, r14 sign-off; bus plan |
-| Die area | <= 44,808.5 um2 | 44,808 um2 (423.36 x 105.84 um) | r14 sign-off |
-| Cells | about 50,000 | 47,911 synthesized, 62,854 in the final layout | r14 |
-| SRAM macros | 20 | 16 + 4 | r01 |
-| SLVT share | <= 32% | 4.2% of the final cells | r14, `make check-cells` |
-| Starting utilization | 46% at RTL freeze | 45.9% of the core at the floorplan | freeze |
-| Port registers | within 30 ps of the mean at SS and FF | -23.0 ps at SS, -12.4 ps at FF | r14, `make check-port-skew` |
-| Power at TT, workload | reported | 111.2 mW, 88.7 mW of it in the macros | r14 sign-off `power` |
-| Bench coverage | 90% lines and branches | 99.8% lines, 99.8% branches | r14 sign-off |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20; the four survivors proved equivalent | r14 sign-off, `make mutant-proofs` |
+| Core clock at SS with OCV | 889 ps, slack >= 0 | +11.7 ps setup at SS | +7.8 ps |
+| Hold at every corner | slack >= 0 | **-2.0 ps at FF** (one endpoint), +9.2 ps at TT, +8.9 ps at SS | +3.3 ps at FF, +9.7 ps at TT, +10.4 ps at SS |
+| Static IR drop | <= 2.5% per rail | 1.42% VDD, 1.46% VSS (9.94 and 10.2 mV at `u_queue.g_rf[1]`) | 1.42%, 1.45% |
+| Save throughput | >= 1000 beats per kcycle | 1000 (bench `workload`) | 1000 |
+| Restore throughput | >= 1000 beats per kcycle | 1000 (bench `workload`) | 1000 |
+| State read latency, farthest bank | <= 6 cycles | 5 (bench `workload`) | 5 |
+| Feedthrough latency | exactly 2 cycles | 2 (bench `workload`) | 2 |
+| Die area | <= 44,808.5 um2 | 44,808 um2 (423.36 x 105.84 um) | the same |
+| Cells | about 50,000 | 43,020 synthesized, 57,103 in the final layout | 47,911, 62,854 |
+| SRAM macros | 20 | 16 + 4 | the same |
+| SLVT share | <= 32% | 5.1% of the final cells | 4.2% |
+| Starting utilization | 46% at RTL freeze | 45.9% of the core at the floorplan | the same |
+| Port registers | within 30 ps of the mean at SS and FF | -20.5 ps at SS, +16.8 ps at FF | -23.0 ps at SS, -12.4 ps at FF |
+| Power at TT, workload | reported | 111.7 mW, 88.7 mW of it in the macros | 111.2 mW |
+| Bench coverage | 90% lines and branches | 99.8% lines, 99.8% branches | 99.8%, 99.8% |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20; the survivors proved equivalent (`make mutant-proofs`) | the same |
 
-The static drop and the power are analyzed with each macro at its Liberty
-power plus the specification's adder: 4.0 mW per `fakeram_256x64` (3.16
-mW and 0.84 mW more) and 6.19 mW per `fakeregfile_128x64`, whose Liberty
-power alone is above the specification's 2.5 mW and which is therefore
-analyzed at the higher load (PSR Design Plan, section 7).
+The run 24 figures are sign-off's, but for the SLVT share and the port
+registers, which are the own checks' (`make check-cells`, `make
+check-port-skew`). The static drop and the power are analyzed with each
+macro at its Liberty power plus the specification's adder: 4.0 mW per
+`fakeram_256x64` (3.16 mW and 0.84 mW more) and 6.19 mW per
+`fakeregfile_128x64`, whose Liberty power alone is above the
+specification's 2.5 mW and which is therefore analyzed at the higher load
+(PSR Design Plan, section 7).
 
 ## Thinnest margins
 
-The thinnest margins of the final layout of release 1.0.1 (runs 13 and
-14) are listed below. The first of them led to the change of the pack
-entry select after that release (section RTL freeze).
+The thinnest margins of run 24's final layout are listed below.
 
 | Margin | Figure | Where |
 |---|---|---|
-| Setup at SS | +7.8 ps | The pack entry select, `u_pack.read_pointer_q[1]` to `u_axi.m_axi_wdata[325]`, through a six-level buffer tree and three clock pads of useful skew |
-| Hold at FF | +3.3 ps | `u_store.g_bank[4].u_bank.write_data[54]` to the scan input of `u_unpack.restore_data[147]` |
-| Clock pin slew at TT | 59.1 of 60 ps | Sign-off `clocks` |
-| Data slew at FF | 310.7 of 320 ps | Sign-off `electrical` |
-| Beat command bus | +29.8 ps | `make bus-latency`, PSR Bus Plan, section 3 |
-| Port registers at SS | -23.0 of 30 ps | `make check-port-skew` |
+| Hold at FF | -2.0 ps | The scan hop from `u_store.upd_cand_waiting` to the scan input of `u_store.g_order_upd[1].g_order_rd[2].upd_waits`, whose capture leaf reads 47.3 ps where the launch leaf reads 21.4 ps |
+| Hold at SS | +8.9 ps | `u_pack.capture_last_q` to `u_pack.g_entry[3].entry_q[512]` |
+| Setup at SS | +11.7 ps | `m_axi_wready` to `u_axi.m_axi_wdata[266]`, an input counted from the mean clock arrival |
+| Clock pin slew at TT | 38.2 of 60 ps | Sign-off `clocks` |
+| Data slew at SS | 269.5 of 300 ps | `u_store.g_bank[14].u_bank.write_data[7]` scan input, sign-off `electrical` |
+| Port registers at SS | -20.5 of 30 ps | `make check-port-skew` |
 
-Both worst paths are printed in `runs/r14_signoff/worst_paths.txt`.
+## Flow work since release 1.0.1
 
-## Release 1.1 work
-
-Release 1.1 is to close timing in the flow's own stages, with margin for
-the chip team's top. It is not reached: no release run has finished. The
-steps taken since release 1.0.1 and their records are listed below.
+The flow was changed after release 1.0.1 to close timing in its own
+stages, with margin for the chip team's top. The steps and their records
+are listed below.
 
 | Step | What it found or changed | Record |
 |---|---|---|
@@ -107,37 +109,29 @@ steps taken since release 1.0.1 and their records are listed below.
 | Scan enable and scan outputs | The flow builds the scan enable tree by location right after stitching (at most 16 pins on a leaf net within a 12 um tile; 977 leaf nets under 1,043 buffers in run 22), and buffers each `scan_out` pin there; before, timing repair chained BUFx24s with 60 to 70 pins each. The ECO estimates the nets it makes at twice the wire resistance while it repairs slew. | `runs/r19_eco_run17`, section 3 |
 | Budgets at global routing | Leaf clock nets take the signal layers in global routing (the router gives the clock layers only to clock nets that drive no register), and the mean clock arrival moves about 37 ps later. The global route stage now reads the SDC again after its first route: on run 17's database the worst path then read +1.1 ps where the stage's own SDC read +10.9 ps, the path on which sign-off of the routed block read -4.1 ps. | `runs/r19_eco_run17`, sections 4 and 5 |
 | Data slew | The SDC holds data transitions to 300 ps (`set_max_transition`), and `[timing] max_slew_ns = 0.300` makes sign-off judge that. The ECO aims 10% under it. | `constraints/psr_common.tcl` |
-| Release attempts | Run 20 was stopped in global routing, where the stage's hold repair at a 20 ps margin did not converge, and run 21 stopped on EST-0104 after the scan enable tree. Run 22, from commit 375b57f, failed in the global route stage on EST-0005 after its incremental routes ended over capacity, and that stage's hold repair had not converged at 10 ps either. | `runs/r20_stopped`, `runs/r22_attempt` |
+| Release attempts | Run 20 was stopped in global routing, where the stage's hold repair at a 20 ps margin did not converge, and run 21 stopped on EST-0104 after the scan enable tree. Run 22, from commit 375b57f, failed in the global route stage on EST-0005 after its incremental routes ended over capacity, and that stage's hold repair had not converged at 10 ps either. The stage now skips its antenna repair, which never inserted anything on this platform. | `runs/r20_stopped`, `runs/r22_attempt` |
+| Clock detours in global routing | The congestion passes of global routing detoured the clock nets above the leaves, up to 5.5 times their half-perimeter: the gated root of `u_unpack.restore_data` took 344 um for 105 um and its stage 131 ps, which made the gated branches late and left the hold repair stuck. Global routing now runs in the resistance-aware order, which routes clock nets first (`ENABLE_RESISTANCE_AWARE`): that root took 127 um, and the stage's first reading moved from hold -116.0 ps and setup -171.4 ps to -3.0 and -8.3 ps. | `runs/r23_grt_clock` |
+| Whole flow | Run 24 took the mended RTL and the new global routing through the flow: the global route stage took 15 min 26 s (run 22: 1 h 43 min, failed), its repair ended at setup +19.2 ps and hold +10.0 ps with 296 hold buffers, and detailed routing ended with 0 violations. The routed block before the ECO had no data pin over 300 ps, clock pin slew 32.3 ps at TT, setup -11.9 ps at SS on `m_axi_wready` inputs and hold -21.9 ps at SS. After the ECO: setup +11.7 ps at SS, hold -2.0 ps at FF on one endpoint, 5,877 hold buffers in all against run 13's 7,534. | `runs/r24_signoff` |
 
-The release 1.1 goals stand in `signoff/psr.toml` (setup slack at least
-+20 ps, hold slack at least +8 ps, clock pin slew at most 55 ps at TT),
-and the misses are listed in `signoff/pending`. What is still to be done:
+The goals stand in `signoff/psr.toml` (setup slack at least +20 ps, hold
+slack at least +8 ps, clock pin slew at most 55 ps at TT), and the misses
+are listed in `signoff/pending`. What is still to be done:
 
-- The routed block before the ECO has not passed sign-off's `slack` and
-  `electrical` checks by itself on any run. Its hold misses are paths
-  into the pack registers, whose gated branches arrive latest.
-- The global route stage's hold repair does not converge: from its first
-  iterations on, a few endpoints in the pack unit keep their misses while
-  the repair goes on adding buffers elsewhere (runs 20 and 22), so the
-  stage ran for well over an hour in run 22. On the worst of them the
-  pack capture root's second level reads 64.4 ps with the global-route
-  estimate and 26.5 ps at the tree stage; that estimate reads the clock
-  spacing rule's capacitance 45% high (Run 22 record, section 3).
-- When a route of the global route stage ends over the adjusted
-  capacity, which the stage allows, the stage's antenna repair left it
-  without routes and the next estimate stopped (EST-0005, run 22,
-  reproduced). The platform has no diode cell, so the stage now skips
-  that repair; no global route stage has run with the setting yet.
-- Leaf clock nets are estimated at M5's resistance in the tree stage and
-  routed on the signal layers, much of them on M2 and M3, so the clock
-  arrives later after routing than the tree stage planned, by branch.
-- The ECO has changed more than 1% of the nets on run 17's block (1.23%),
-  mostly for hold buffers.
-- The scan enable tree, the budgets at global routing, the data slew limit
-  and the ECO's estimate for its own nets have not yet run through
-  routing together.
-- Run 17's final layout holds 6,091 hold buffers against run 13's 7,534
-  (Run 17 record, section 5).
+- Hold at FF misses by 2.0 ps on one scan hop of run 24's layout, which
+  the ECO read at +11.6 ps before its routing. The ECO has one round, so
+  nothing repairs what its own routing moves. A repair of the routed
+  database after the ECO's routing is the next step.
+- The routed block before the ECO does not pass `slack` by itself (setup
+  -11.9 ps on `m_axi_wready` inputs, hold -21.9 ps at SS), so the ECO
+  still does the closing. It changed 3.77% of the nets and added 1,103
+  hold buffers in run 24.
+- The ECO's router stopped three times on DRT-1231 at scan enable pins of
+  pack entry registers that the ECO had not changed; one site of padding
+  around the new cells did not prevent it, and the cause is not known.
+- Setup at SS is +11.7 ps against the goal of +20 ps, on input paths
+  counted from the mean clock arrival.
+- The integration notes and the bus plan give run 13's figures, not run
+  24's.
 
 ## Release 1.0.1
 
@@ -249,20 +243,20 @@ bench case.
 and compares each with `signoff/pending`. Each has a `-bad` target that
 is seen to fail.
 
-| Check | Target | Run 14 |
-|---|---|---|
-| Scan shift through all 16 chains of the final netlist | `scan-sim` | PASS |
-| No control output unknown after reset (four-state Icarus) | `check-xprop` | PASS |
-| SLVT share, utilization and cell count | `check-cells` | PASS |
-| Pin sides and the feedthrough in the middle third | `check-pins` | PASS |
-| Port-register insertion within 30 ps of the mean, SS and FF | `check-port-skew` | PASS |
-| Stations, slack, wire and layers of each long bus | `bus-latency` | PASS |
-| Liberty models at SS and FF against the flat layout's port slack, within 20 ps | `check-views-timing` | PASS |
-| Abstract pins equal to the database's | `check-views-pins` | PASS |
+| Check | Target | Run 24 | Run 14 |
+|---|---|---|---|
+| Scan shift through all 16 chains of the final netlist | `scan-sim` | PASS | PASS |
+| No control output unknown after reset (four-state Icarus) | `check-xprop` | PASS | PASS |
+| SLVT share, utilization and cell count | `check-cells` | PASS | PASS |
+| Pin sides and the feedthrough in the middle third | `check-pins` | PASS | PASS |
+| Port-register insertion within 30 ps of the mean, SS and FF | `check-port-skew` | PASS | PASS |
+| Stations, slack, wire and layers of each long bus | `bus-latency` | PASS | PASS |
+| Liberty models at SS and FF against the flat layout's port slack, within 20 ps | `check-views-timing` | PASS | PASS |
+| Abstract pins equal to the database's | `check-views-pins` | PASS | PASS |
 
 The SDC sets no clock-path transition limit, so no own clock-slew script
 exists; sign-off's `clocks` check holds clock pins to 60 ps at TT, and
-run 14 passed it (59.1 ps).
+runs 24 and 14 passed it (38.2 and 59.1 ps).
 
 ## Tools
 
