@@ -93,10 +93,10 @@ early:
 ci: test flow-ci
 	$(MAKE) --no-print-directory early
 
-# The whole rebuild to GDS, the ECO on the routed block, the views of its
-# result, the sign-off run and the own checks. Both verdicts are printed
-# before the exit status is decided.
-PSR_SIGNED    ?= base_eco
+# The whole rebuild to GDS, the ECO on the routed block and its touch-up
+# round, the views of the result, the sign-off run and the own checks.
+# Both verdicts are printed before the exit status is decided.
+PSR_SIGNED    ?= base_eco_touch
 SIGNOFF_OUT   ?= build/signoff/psr
 SIGNOFF_FLAGS ?=
 export PSR_SIGNED
@@ -104,6 +104,7 @@ export PSR_SIGNED
 signoff:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco-touch
 	$(MAKE) --no-print-directory views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -D variant=$(PSR_SIGNED) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \

@@ -76,7 +76,7 @@ $(PSR_ECO_RESULTS)/6_final.gds: $(PSR_ECO_RESULTS)/5_2_route.odb
 	$(PSR_ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # The script overwrites the copied database, so a failed run must remove it
-$(PSR_ECO_RESULTS)/5_2_route.odb: $(PSR_ECO_FROM)/6_final.gds $(PSR_ROOT)/flow/eco.tcl $(PSR_ROOT)/flow/wire_ends.tcl
+$(PSR_ECO_RESULTS)/5_2_route.odb: $(PSR_ECO_FROM)/6_final.gds $(PSR_ROOT)/flow/eco.tcl $(PSR_ROOT)/flow/eco_procs.tcl $(PSR_ROOT)/flow/wire_ends.tcl
 	rm -rf $(PSR_ECO_RESULTS) $(PSR_ECO_REPORTS) $(PSR_ECO_LOGS)
 	mkdir -p $(PSR_ECO_RESULTS) $(PSR_ECO_REPORTS) $(PSR_ECO_LOGS)
 	cp $(PSR_ECO_FROM)/5_2_route.odb $(PSR_ECO_FROM)/5_1_grt.sdc $(PSR_ECO_FROM)/1_2_yosys.v $(PSR_ECO_RESULTS)/
@@ -88,6 +88,42 @@ $(PSR_ECO_RESULTS)/5_2_route.odb: $(PSR_ECO_FROM)/6_final.gds $(PSR_ROOT)/flow/e
 	  || { rm -f $@; exit 1; }
 
 eco-route: $(PSR_ECO_RESULTS)/5_2_route.odb
+
+# flow/eco_touch.tcl reads the extraction of the ECO's finished layout and
+# makes a small round on a copy of its routed database: the SLVT flavour on
+# cells of setup paths below its target, and a delay cell ahead of hold
+# endpoints below its target. Only the nets whose pins changed are routed
+# again, and the finishing steps then run in variant PSR_VARIANT_eco_touch,
+# the layout that sign-off reads.
+PSR_TOUCH_VARIANT = $(PSR_ECO_VARIANT)_touch
+PSR_TOUCH_RESULTS = $(PSR_WORK)/results/asap7/psr/$(PSR_TOUCH_VARIANT)
+PSR_TOUCH_REPORTS = $(PSR_WORK)/reports/asap7/psr/$(PSR_TOUCH_VARIANT)
+PSR_TOUCH_LOGS    = $(PSR_WORK)/logs/asap7/psr/$(PSR_TOUCH_VARIANT)
+PSR_TOUCH_ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+                    DESIGN_CONFIG=$(PSR_ROOT)/flow/config.mk \
+                    WORK_HOME=$(PSR_WORK) \
+                    FLOW_VARIANT=$(PSR_TOUCH_VARIANT) \
+                    NUM_CORES=$(PSR_CORES) \
+                    DONT_USE_CELLS="$(PSR_DONT_USE)"
+
+.PHONY: eco-touch
+
+eco-touch: $(PSR_TOUCH_RESULTS)/6_final.gds
+
+$(PSR_TOUCH_RESULTS)/6_final.gds: $(PSR_TOUCH_RESULTS)/5_2_route.odb
+	$(PSR_TOUCH_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# The script overwrites the copied database, so a failed run must remove it
+$(PSR_TOUCH_RESULTS)/5_2_route.odb: $(PSR_ECO_RESULTS)/6_final.gds $(PSR_ROOT)/flow/eco_touch.tcl $(PSR_ROOT)/flow/eco_procs.tcl $(PSR_ROOT)/flow/wire_ends.tcl
+	rm -rf $(PSR_TOUCH_RESULTS) $(PSR_TOUCH_REPORTS) $(PSR_TOUCH_LOGS)
+	mkdir -p $(PSR_TOUCH_RESULTS) $(PSR_TOUCH_REPORTS) $(PSR_TOUCH_LOGS)
+	cp $(PSR_ECO_RESULTS)/5_2_route.odb $(PSR_ECO_RESULTS)/5_1_grt.sdc $(PSR_ECO_RESULTS)/1_2_yosys.v $(PSR_TOUCH_RESULTS)/
+	cp $(PSR_ECO_REPORTS)/scan_chains.txt $(PSR_TOUCH_REPORTS)/
+	$(PSR_TOUCH_ORFS) run RUN_LOG_NAME_STEM=5_2_touch RUN_SCRIPT=$(PSR_ROOT)/flow/eco_touch.tcl \
+	  PSR_TOUCH_SPEF=$(PSR_ECO_RESULTS)/6_final.spef \
+	  || { rm -f $@; exit 1; }
+	$(PSR_TOUCH_ORFS) run RUN_LOG_NAME_STEM=5_2_wire_ends RUN_SCRIPT=$(PSR_ROOT)/flow/wire_ends.tcl \
+	  || { rm -f $@; exit 1; }
 
 # ----------------------------------------------------------------------------
 # CI: flow through global placement, then its checks

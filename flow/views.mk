@@ -5,7 +5,7 @@
 PSR_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 
-PSR_SIGNED    ?= base_eco
+PSR_SIGNED    ?= base_eco_touch
 PSR_VIEWS_ODB ?= $(PSR_ROOT)/build/flow/results/asap7/psr/$(PSR_SIGNED)/6_final.odb
 PSR_VIEWS_GDS ?= $(dir $(PSR_VIEWS_ODB))6_final.gds
 PSR_VIEWS_DIR ?= $(PSR_ROOT)/build/views

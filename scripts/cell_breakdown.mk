@@ -5,7 +5,7 @@
 PSR_BREAKDOWN_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME               ?= /opt/orfs/flow
 
-PSR_SIGNED              ?= base_eco
+PSR_SIGNED              ?= base_eco_touch
 PSR_BREAKDOWN_RESULTS   ?= $(PSR_BREAKDOWN_ROOT)/build/flow/results/asap7/psr
 PSR_CHECK_ODB           ?= $(PSR_BREAKDOWN_RESULTS)/$(PSR_SIGNED)/6_final.odb
 PSR_BREAKDOWN_NETLIST   ?= $(dir $(PSR_CHECK_ODB))1_2_yosys.v

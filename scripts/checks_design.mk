@@ -5,7 +5,7 @@
 SHELL := /bin/bash
 
 PSR_CHECK_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-PSR_SIGNED          ?= base_eco
+PSR_SIGNED          ?= base_eco_touch
 PSR_CHECK_ODB       ?= $(PSR_CHECK_ROOT)/build/flow/results/asap7/psr/$(PSR_SIGNED)/6_final.odb
 PSR_CHECK_OUT       ?= $(PSR_CHECK_ROOT)/build/checks
 PSR_CHECK_LIMITS    ?= $(PSR_CHECK_ROOT)/signoff/psr.limits.toml

@@ -7,7 +7,7 @@ SHELL := /bin/bash
 PSR_ROOT            ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME           ?= /opt/orfs/flow
 
-PSR_SIGNED          ?= base_eco
+PSR_SIGNED          ?= base_eco_touch
 PSR_CHECK_ODB       ?= $(PSR_ROOT)/build/flow/results/asap7/psr/$(PSR_SIGNED)/6_final.odb
 PSR_CHECK_SPEF      ?= $(wildcard $(basename $(PSR_CHECK_ODB)).spef)
 PSR_CHECK_SDC       ?= $(PSR_ROOT)/constraints/psr_func.sdc

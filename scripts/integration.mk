@@ -5,7 +5,7 @@
 PSR_ROOT        ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME       ?= /opt/orfs/flow
 
-PSR_SIGNED      ?= base_eco
+PSR_SIGNED      ?= base_eco_touch
 PSR_CLOCK_ODB   ?= $(PSR_ROOT)/build/flow/results/asap7/psr/$(PSR_SIGNED)/6_final.odb
 PSR_CLOCK_SPEF  ?= $(basename $(PSR_CLOCK_ODB)).spef
 PSR_CLOCK_SDC   ?= $(PSR_ROOT)/constraints/psr_func.sdc

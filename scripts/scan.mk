@@ -3,7 +3,7 @@
 # ============================================================================
 
 PSR_SCAN_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-PSR_SIGNED      ?= base_eco
+PSR_SIGNED      ?= base_eco_touch
 PSR_SCAN_ODB    ?= build/flow/results/asap7/psr/$(PSR_SIGNED)/6_final.odb
 PSR_SCAN_CHAINS ?= $(subst /results/,/reports/,$(dir $(PSR_SCAN_ODB)))scan_chains.txt
 PSR_SCAN_BUILD  ?= build/scan
