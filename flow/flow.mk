@@ -75,8 +75,12 @@ eco: $(PSR_ECO_RESULTS)/6_final.gds
 $(PSR_ECO_RESULTS)/6_final.gds: $(PSR_ECO_RESULTS)/5_2_route.odb
 	$(PSR_ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
-# The script overwrites the copied database, so a failed run must remove it
-$(PSR_ECO_RESULTS)/5_2_route.odb: $(PSR_ECO_FROM)/6_final.gds $(PSR_ROOT)/flow/eco.tcl $(PSR_ROOT)/flow/eco_procs.tcl $(PSR_ROOT)/flow/wire_ends.tcl
+# The script overwrites the copied database, so a failed run must remove it.
+# It follows the routed block's 6_final.odb, not its GDS: ORFS merges the
+# GDS again at every 'make final', since 6_final.def is older than the
+# report log that it depends on, and a GDS dependency then ran the ECO again
+# on an unchanged block.
+$(PSR_ECO_RESULTS)/5_2_route.odb: $(PSR_ECO_FROM)/6_final.odb $(PSR_ROOT)/flow/eco.tcl $(PSR_ROOT)/flow/eco_procs.tcl $(PSR_ROOT)/flow/wire_ends.tcl
 	rm -rf $(PSR_ECO_RESULTS) $(PSR_ECO_REPORTS) $(PSR_ECO_LOGS)
 	mkdir -p $(PSR_ECO_RESULTS) $(PSR_ECO_REPORTS) $(PSR_ECO_LOGS)
 	cp $(PSR_ECO_FROM)/5_2_route.odb $(PSR_ECO_FROM)/5_1_grt.sdc $(PSR_ECO_FROM)/1_2_yosys.v $(PSR_ECO_RESULTS)/
