@@ -1,25 +1,13 @@
 # ============================================================================
-# eco_touch.tcl - a small round on the routed layout of the repair ECO
+# eco_touch.tcl - setup and hold touch-up on the ECO's routed layout
 # ============================================================================
 #
-# Run by make eco-touch on a copy of the ECO's routed database (5_2_route.odb
-# of variant PSR_VARIANT_eco) with the extraction of the ECO's finished
-# layout, in variant PSR_VARIANT_eco_touch. The ECO (eco.tcl) repairs with
-# the placement estimate for every net that it makes, and its routing then
-# moves the figures of the nets around them: on run 24's layout it read
-# +11.6 ps of hold at FF before its routing and -2.0 ps after, and +25.7 ps
-# of setup at SS before and +10.4 ps after. This round reads the extraction
-# of that routed layout and makes only two kinds of edit:
-#
-#   - setup: a combinational cell on a path below setup_target at the slow
-#     corner takes the SLVT flavour of its own master. The three flavours
-#     share one layout, so the wiring stays as it is.
-#   - hold: an endpoint below hold_target at either corner gets one delay
-#     cell ahead of its pin, the smallest that lifts it to hold_target while
-#     its setup slack stays at setup_target or where it was.
-#
-# The new cells are legalized with every other cell locked, and only the
-# nets whose pins changed are routed again (psr_place_and_route).
+# The ECO times the nets that it makes with the placement estimate, and its
+# own routing then moves the slack around them. This round reads the
+# extraction of that routed layout and makes two kinds of edit only: a
+# combinational cell on a setup path below setup_target takes its SLVT
+# flavour, which shares its layout, and a hold endpoint below hold_target
+# gets one delay cell ahead of its pin.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
@@ -33,7 +21,7 @@ set ::clock_tree_built 1
 source $::env(PSR_SDC_FUNC)
 set_propagated_clock [all_clocks]
 
-# Extraction of the ECO's finished layout, one file for both corners
+# Extraction of the ECO's finished layout
 read_spef -corner slow $::env(PSR_TOUCH_SPEF)
 read_spef -corner fast $::env(PSR_TOUCH_SPEF)
 
@@ -48,18 +36,14 @@ psr_report extracted
 # Targets
 # ----------------------------------------------------------------------------
 
-# The goals of signoff/psr.toml are +20 ps of setup at SS and +8 ps of hold
-# at every corner. On run 24's layout the flow's extraction read the worst
-# setup endpoint 3.1 ps below sign-off (+8.6 against +11.7 ps) and the
-# worst hold endpoint equal to it (-1.96 ps); input port registers read up
-# to 2 ps worse in hold than sign-off. The targets keep 5 ps of setup and
-# 2 ps of hold over the goals for the placement estimate of the new nets,
-# which are one short net per delay cell.
+# The goals (signoff/psr.toml) are +20 ps of setup and +8 ps of hold. The
+# flow's extraction reads setup up to 3 ps below sign-off and the hold of
+# input port registers up to 2 ps below, and the targets keep 5 and 2 ps
+# over the goals for the estimate of the new nets.
 set setup_target 25.0
 set hold_target  10.0
 
-# Delay cells in rising order of delay, the RVT flavour for the most delay
-# a site
+# Delay cells, shortest first
 set delay_masters {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set swap_passes 6
 
@@ -129,7 +113,7 @@ proc psr_hold_of {pin} {
   return [expr {min([psr_worst_slack min fast -to $pin], [psr_worst_slack min slow -to $pin])}]
 }
 
-# Takes a delay cell out again and joins its load to the net ahead of it
+# Delay cell removal
 proc psr_remove_delay {inst} {
   set input  [[psr_touch_pin $inst A] getNet]
   set output [[psr_touch_pin $inst Y] getNet]
