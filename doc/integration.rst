@@ -10,10 +10,9 @@ with its long side east-west. It sits between the command processor (north)
 and the geometry distribution units (south), with the AXI4 master alone on
 the east edge and the test pins on the west edge. Its ports and registers are
 specified in the PSR Interface Specification and its pin orders in the PSR
-Pin Order. Every figure below was read from the final layout of run 13,
-the release run of release 1.0 (variant ``base_eco`` at commit 5c6b538),
-from its hand-off views, or from the committed file named with it. Runs 11
-and 12 gave the same figures.
+Pin Order. Every figure below was read from the final layout of run 25
+(variant ``base_eco_touch``), from its hand-off views, or from the committed
+file named with it.
 
 2. Views
 ========
@@ -32,10 +31,10 @@ View                Corner        Made by                              Assumes
                                   ``write_abstract_lef                 every layer (section 3)
                                   -bloat_occupied_layers``
 ``psr.v``           none          ``views_layout.tcl``:                Scan-inserted and stitched, no supplies,
-                                  ``write_verilog -remove_cells        no taps or fill: 62,874 instances,
+                                  ``write_verilog -remove_cells        no taps or fill: 57,154 instances,
                                   [find_physical_only_masters]``       20 of them macros
 ``psr_pwr.v``       none          ``views_layout.tcl``:                Every instance with its VDD and VSS pins,
-                                  ``write_verilog -include_pwr_gnd``   taps and fill included: 175,175 instances
+                                  ``write_verilog -include_pwr_gnd``   taps and fill included: 166,576 instances
 ``psr.spef``        one RC set    ``views_layout.tcl``:                The kit's ``rcx_patterns.rules``, which
                                   ``extract_parasitics``,              serve SS and FF alike
                                   ``write_spef``
@@ -85,7 +84,7 @@ every timing figure through them is an estimate.
 The layers of the block and of its abstract are listed below. The abstract
 covers every layer with one obstruction the size of the outline, so the top
 routes nothing over the block and connects its supply to the M9 pins. In the
-final layout of run 13, M8 and M9 carry VDD and VSS alone and no signal wire
+final layout of run 25, M8 and M9 carry VDD and VSS alone and no signal wire
 lies above M7 (``6_final.def``), as ``flow/pdn.tcl`` and the routing layers
 of the flow set it.
 
