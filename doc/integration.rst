@@ -146,7 +146,7 @@ clocks are asynchronous to each other.
 =======  =====  ================  ==========  =======  ============================
 Pin      Layer  Center x, y (um)  Functional  Shift    Sinks
 =======  =====  ================  ==========  =======  ============================
-clk      M5     211.692, 105.69   889 ps      10 ns    13,658 flops and 20 macros
+clk      M5     211.692, 105.69   889 ps      10 ns    13,716 flops and 20 macros
 clk_csr  M5     373.980, 105.69   4 ns        10 ns    81 flops
 =======  =====  ================  ==========  =======  ============================
 
@@ -154,52 +154,52 @@ clk_csr  M5     373.980, 105.69   4 ns        10 ns    81 flops
 -------------------
 
 The insertion delay from each pin to the clock pins of the flops and
-macros on run 13's final layout is listed below. It was measured by
+macros on run 25's final layout is listed below. It was measured by
 ``make -f scripts/integration.mk clock-insertion``, one session per corner
 with that corner's libraries, the final database, its SPEF and the
 functional constraints. Each sink's figure is midway between its early and
 late arrival, as sign-off takes it. It includes the BUFx4 that sign-off
-puts on the pin, whose delay to the loads of the pin's net is 12.7 ps at SS
-and 7.0 ps at FF on ``clk``, and 12.3 ps and 6.5 ps on ``clk_csr``.
+puts on the pin, whose delay to the loads of the pin's net is 13.5 ps at SS
+and 7.1 ps at FF on ``clk``, and 11.0 ps and 5.7 ps on ``clk_csr``.
 
 =======  ======  ======  ======  ==========  ==========  ==========
 Clock    Corner  Sinks   Count   Min (ps)    Mean (ps)   Max (ps)
 =======  ======  ======  ======  ==========  ==========  ==========
-clk      SS      Flops   13,658  313.5       376.5       442.2
-clk      SS      Macros  20      225.1       248.9       298.6
-clk      FF      Flops   13,658  199.4       234.1       290.0
-clk      FF      Macros  20      146.1       162.1       192.6
-clk_csr  SS      Flops   81      69.6        70.4        71.3
-clk_csr  FF      Flops   81      39.9        40.7        41.5
+clk      SS      Flops   13,716  336.7       383.3       413.6
+clk      SS      Macros  20      221.8       235.4       286.2
+clk      FF      Flops   13,716  206.8       228.9       245.7
+clk      FF      Macros  20      141.6       150.9       181.8
+clk_csr  SS      Flops   81      68.9        69.7        70.7
+clk_csr  FF      Flops   81      40.0        40.9        42.0
 =======  ======  ======  ======  ==========  ==========  ==========
 
 With the 5% derates, the earliest early and the latest late arrival are
-208.9 and 474.4 ps at SS and 135.8 and 309.9 ps at FF on ``clk``, and 63.8
-and 77.3 ps at SS and 36.8 and 44.8 ps at FF on ``clk_csr``. The top should
+206.3 and 443.7 ps at SS and 132.1 and 263.8 ps at FF on ``clk``, and 62.6
+and 77.4 ps at SS and 36.5 and 45.8 ps at FF on ``clk_csr``. The top should
 balance the block against the flops' mean, because the SDC views count
 every port delay from the register nearest that mean.
 
 The Liberty models carry the same trees as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, taken for an ideal edge at the pin and without
-derates. For the rising edge they are 202.2 and 432.6 ps at SS and 135.7
-and 287.5 ps at FF on ``clk``, and 49.3 and 54.2 ps at SS and 31.3 and
-34.6 ps at FF on ``clk_csr``.
+derates. For the rising edge they are 197.2 and 401.1 ps at SS and 130.7
+and 242.5 ps at FF on ``clk``, and 49.2 and 55.3 ps at SS and 31.3 and
+35.8 ps at FF on ``clk_csr``.
 
 4.3 Port Registers
 ------------------
 
 The registers on port paths are held within 30 ps of their clock's mean
-(PSR Design Plan, section 6.1). Their spread on run 13's final layout is
+(PSR Design Plan, section 6.1). Their spread on run 25's final layout is
 listed below as ``make check-port-skew`` reports it. The mean in this table
 is taken over every sink, macros included.
 
 =======  ======  =========  ==========  ==========  ==========  ================
 Clock    Corner  Registers  Mean (ps)   Min (ps)    Max (ps)    About mean (ps)
 =======  ======  =========  ==========  ==========  ==========  ================
-clk      SS      3,016      376.3       353.3       384.6       -23.0 to +8.3
-clk      FF      3,016      234.0       221.5       246.0       -12.4 to +12.0
-clk_csr  SS      72         70.4        69.6        71.1        -0.8 to +0.7
-clk_csr  FF      72         40.7        39.9        41.4        -0.8 to +0.7
+clk      SS      3,031      383.1       362.4       387.5       -20.6 to +4.5
+clk      FF      3,031      228.7       225.1       245.6       -3.7 to +16.8
+clk_csr  SS      72         69.7        68.9        70.7        -0.8 to +1.0
+clk_csr  FF      72         40.9        40.0        42.0        -0.9 to +1.1
 =======  ======  =========  ==========  ==========  ==========  ================
 
 5. Resets
