@@ -247,35 +247,34 @@ reset synchronizers and takes each domain's reset straight from its pin.
 The block has 16 full-scan chains of SDFH flops, stitched by placement
 (``flow/scan_stitch.tcl``). No chain crosses a clock domain. Each flop
 passes its QN to the next flop's SI, so a chain of odd length delivers its
-input inverted at ``scan_out``. The chains of run 13's final netlist
+input inverted at ``scan_out``. The chains of run 25's final netlist
 (``psr.v``) are listed below, counted by tracing each chain from
 ``scan_in`` to ``scan_out`` through its hold and output buffers.
 ``make scan-sim`` shifted random data through every chain of the same
-layout without an error in run 13. The scan pins are on M4 at the west
-edge.
+layout without an error. The scan pins are on M4 at the west edge.
 
 =====  ===========  =====  ==============  ===============  ============
 Chain  Clock        Flops  scan_in y (um)  scan_out y (um)  Output
 =====  ===========  =====  ==============  ===============  ============
-0      ``clk``      911    12.012          14.844           Inverted
-1      ``clk``      911    17.676          20.508           Inverted
-2      ``clk``      911    23.340          26.172           Inverted
-3      ``clk``      911    29.052          31.884           Inverted
-4      ``clk``      911    34.716          37.548           Inverted
-5      ``clk``      911    40.380          43.212           Inverted
-6      ``clk``      911    46.044          48.924           Inverted
-7      ``clk``      911    51.756          54.588           Inverted
-8      ``clk``      910    57.420          60.252           Direct
-9      ``clk``      910    63.084          65.916           Direct
-10     ``clk``      910    68.796          71.628           Direct
-11     ``clk``      910    74.460          77.292           Direct
-12     ``clk``      910    80.124          82.956           Direct
-13     ``clk``      910    85.788          88.668           Direct
-14     ``clk``      910    91.500          94.332           Direct
+0      ``clk``      915    12.012          14.844           Inverted
+1      ``clk``      915    17.676          20.508           Inverted
+2      ``clk``      915    23.340          26.172           Inverted
+3      ``clk``      915    29.052          31.884           Inverted
+4      ``clk``      915    34.716          37.548           Inverted
+5      ``clk``      915    40.380          43.212           Inverted
+6      ``clk``      914    46.044          48.924           Direct
+7      ``clk``      914    51.756          54.588           Direct
+8      ``clk``      914    57.420          60.252           Direct
+9      ``clk``      914    63.084          65.916           Direct
+10     ``clk``      914    68.796          71.628           Direct
+11     ``clk``      914    74.460          77.292           Direct
+12     ``clk``      914    80.124          82.956           Direct
+13     ``clk``      914    85.788          88.668           Direct
+14     ``clk``      914    91.500          94.332           Direct
 15     ``clk_csr``  81     97.164          99.996           Inverted
 =====  ===========  =====  ==============  ===============  ============
 
-The chains hold 13,739 flops in all. ``test_mode`` and ``scan_en`` are on
+The chains hold 13,797 flops in all. ``test_mode`` and ``scan_en`` are on
 M4 at the west edge too, at y = 6.012 and 8.988 um. The settings of the two
 constrained modes are listed below. The clock gates take their test enable
 from ``scan_en``, so every gated clock runs during shift.
@@ -299,7 +298,7 @@ No capture mode is constrained and no test patterns have been generated.
 ``cmdb_in`` reaches ``cmdb_out`` with exactly 2 cycles of ``clk``
 (Interface Specification, section 8), through ``u_cmdb.north_q`` and the
 south register ``u_cmdb.cmdb_out``. The bench's workload measured 2 cycles,
-and ``make bus-latency`` found 2 stations with positive slack on run 13
+and ``make bus-latency`` found 2 stations with positive slack on run 25
 (PSR Bus Plan, section 3). Both buses lie inside the middle third of the
 length (141.12 to 282.24 um), and bit i of ``cmdb_out`` lies at the x of
 bit i of ``cmdb_in``. Their pins in the abstract are listed below.
