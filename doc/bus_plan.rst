@@ -60,47 +60,47 @@ the update broadcast.
 ====================  =========  ==========================================================  =====  ==============
 Bus                   Stage      Instances                                                   Count  x (um)
 ====================  =========  ==========================================================  =====  ==============
-Read request, port 0  Source     ``u_store.u_port[0].(slot|head_bank|cand_bank)``            52     177.5 to 183.6
-                      Station 1  ``g_bank[B].(row_q|read0_issue)``                           144    117.4 to 238.8
+Read request, port 0  Source     ``u_store.u_port[0].(slot|head_bank|cand_bank)``            52     173.6 to 182.4
+                      Station 1  ``g_bank[B].(row_q|read0_issue)``                           144    118.9 to 236.3
                       Sink       ``g_bank[B].u_sram.u_macro``                                16     12.6 to 314.4
-Read request, port 1  Source     ``u_store.u_port[1].(slot|head_bank|cand_bank)``            52     197.1 to 212.9
-                      Station 1  ``g_bank[B].(row_q|read1_issue)``                           144    117.4 to 238.8
+Read request, port 1  Source     ``u_store.u_port[1].(slot|head_bank|cand_bank)``            52     201.6 to 219.2
+                      Station 1  ``g_bank[B].(row_q|read1_issue)``                           144    118.9 to 236.4
                       Sink       ``g_bank[B].u_sram.u_macro``                                16     12.6 to 314.4
 Read return, port 0   Source     ``g_bank[B].u_sram.u_macro``                                16     12.6 to 314.4
-                      Station 1  ``g_bank[B].capture_data``                                  1024   34.8 to 307.4
-                      Station 2  ``u_store.g_return[0].g_side[S].half``                      128    149.1 to 185.5
-                      Sink       ``u_store.u_port[0].rsp_data``                              64     149.7 to 176.3
+                      Station 1  ``g_bank[B].capture_data``                                  1024   67.4 to 306.2
+                      Station 2  ``u_store.g_return[0].g_side[S].half``                      128    149.1 to 188.8
+                      Sink       ``u_store.u_port[0].rsp_data``                              64     151.3 to 173.2
 Read return, port 1   Source     ``g_bank[B].u_sram.u_macro``                                16     12.6 to 314.4
-                      Station 1  ``g_bank[B].capture_data``                                  1024   34.8 to 307.4
-                      Station 2  ``u_store.g_return[1].g_side[S].half``                      128    175.7 to 249.5
-                      Sink       ``u_store.u_port[1].rsp_data``                              64     218.2 to 246.1
-Update broadcast      Source     ``u_store.(upd_slot|upd_head_bank|upd_cand_bank)``          308    156.7 to 211.3
-                      Station 1  ``g_bank[B].(write_data|row_q|write_issue)``                1168   23.4 to 307.1
+                      Station 1  ``g_bank[B].capture_data``                                  1024   67.4 to 306.2
+                      Station 2  ``u_store.g_return[1].g_side[S].half``                      128    129.6 to 245.7
+                      Sink       ``u_store.u_port[1].rsp_data``                              64     219.6 to 244.7
+Update broadcast      Source     ``u_store.(upd_slot|upd_head_bank|upd_cand_bank)``          308    155.9 to 193.1
+                      Station 1  ``g_bank[B].(write_data|row_q|write_issue)``                1168   20.0 to 305.8
                       Sink       ``g_bank[B].u_sram.u_macro``                                16     12.6 to 314.4
-Beat command          Source     ``u_seq.save_cmd_*`` and ``u_unpack.restore_*``             36     261.8 to 283.0
+Beat command          Source     ``u_seq.save_cmd_*`` and ``u_unpack.restore_*``             36     264.6 to 285.2
                                  (``valid``, ``ver_a``, ``ver_b``, ``index``, ``count``)
-                      Station 1  ``g_bank[B].beat_*_q``                                      18     168.8 to 268.0
+                      Station 1  ``g_bank[B].beat_*_q``                                      18     211.8 to 274.8
                       Sink       ``g_bank[B].u_sram.u_macro``                                16     12.6 to 314.4
 Save lanes            Source     ``g_bank[B].u_sram.u_macro``                                16     12.6 to 314.4
-                      Station 1  ``g_bank[B].capture_data``                                  1024   34.8 to 307.4
-                      Station 2  ``u_pack.capture_lanes_q``                                  512    155.7 to 373.7
-                      Sink       ``u_pack.g_entry[B].entry_q``                               4104   197.5 to 402.9
-Restore data          Source     ``u_axi.(r_data|rdata_q)``                                  512    386.6 to 422.5
-                      Station 1  ``u_unpack.restore_data``                                   512    161.3 to 317.5
-                      Station 2  ``g_bank[B].write_data``                                    1024   23.4 to 307.1
+                      Station 1  ``g_bank[B].capture_data``                                  1024   67.4 to 306.2
+                      Station 2  ``u_pack.capture_lanes_q``                                  512    162.8 to 348.9
+                      Sink       ``u_pack.g_entry[B].entry_q``                               4104   210.7 to 402.3
+Restore data          Source     ``u_axi.(r_data|rdata_q)``                                  512    303.0 to 422.5
+                      Station 1  ``u_unpack.restore_data``                                   512    143.9 to 309.9
+                      Station 2  ``g_bank[B].write_data``                                    1024   20.0 to 305.8
                       Sink       ``g_bank[B].u_sram.u_macro``                                16     12.6 to 314.4
 Descriptor in         Source     ``cp_desc_data`` pins                                       256    325.3 to 365.0
-                      Station 1  ``u_queue.buffer_data``                                     512    312.0 to 368.5
+                      Station 1  ``u_queue.buffer_data``                                     512    309.4 to 389.3
                       Sink       ``u_queue.g_rf[B].u_rf.u_macro``                            4      328.3 to 365.7
 Descriptor out        Source     ``u_queue.g_rf[B].u_rf.u_macro``                            4      328.3 to 365.7
-                      Station 1  ``u_queue.out_data``                                        512    323.1 to 368.6
+                      Station 1  ``u_queue.out_data``                                        512    317.1 to 364.3
                       Sink       ``gd_desc_data`` pins                                       256    325.3 to 365.0
 Feedthrough           Source     ``cmdb_in`` pins                                            128    177.0 to 209.0
-                      Station 1  ``u_cmdb.north_q``                                          128    176.4 to 209.8
-                      Station 2  ``u_cmdb.(south_q|cmdb_out)``                               128    176.8 to 209.4
+                      Station 1  ``u_cmdb.north_q``                                          128    176.7 to 209.1
+                      Station 2  ``u_cmdb.(south_q|cmdb_out)``                               128    176.5 to 209.4
                       Sink       ``cmdb_out`` pins                                           128    177.0 to 209.0
-Tag broadcast         Source     ``u_queue.(enq_tag|enq_slot|enq_valid)``                    11     311.3 to 338.9
-                      Sink       ``u_tracker.(slot_tag|slot_valid)``                         512    334.7 to 388.8
+Tag broadcast         Source     ``u_queue.(enq_tag|enq_slot|enq_valid)``                    11     303.4 to 338.4
+                      Sink       ``u_tracker.(slot_tag|slot_valid)``                         512    321.8 to 372.8
 ====================  =========  ==========================================================  =====  ==============
 
 Synthesis names a register after the output that it drives, so the
