@@ -118,39 +118,37 @@ select of all 16 stations.
 3. Measured figures
 ===================
 
-The figures below were measured by ``make bus-latency`` on the routed
-layout of run 13, the release run (``6_final.odb`` of variant ``base_eco``,
-written by one uninterrupted ``make signoff`` from a fresh clone), at SS with the
-functional constraints, propagated clocks and the flow's extraction. The
+The figures below were measured by ``make bus-latency`` on the final
+layout of run 25 (``6_final.odb`` of variant ``base_eco_touch``), at SS with
+the functional constraints, propagated clocks and the flow's extraction. The
 slack is the worst setup slack between two consecutive stages of the bus,
 and the delay is the data path of that worst pair, from the launching
 clock pin (or input pin) to the capturing pin. The layers are the routed
 wires' shares of the bus's length. The table is printed by
-``scripts/bus_table.py`` from the report (``build/checks/bus_latency.rpt``)
-and is the same as printed from the reports of runs 11 and 12.
+``scripts/bus_table.py`` from the report (``build/checks/bus_latency.rpt``).
 
 ====================  ========  =======  ==========  ==========  ======================  =========  ==============================
 Bus                   Stations  Planned  Slack (ps)  Delay (ps)  Worst pair              Wire (mm)  Layers (15% or more)
 ====================  ========  =======  ==========  ==========  ======================  =========  ==============================
-Read request, port 0  1         1        160.0       654.1       source to station 1     12.6       M6 31%, M4 26%, M3 16%
-Read request, port 1  1         1        159.4       668.2       source to station 1     12.5       M6 31%, M4 26%, M2 15%, M3 15%
-Read return, port 0   2         2        424.9       338.7       station 1 to station 2  88.2       M4 31%, M6 25%, M3 19%
-Read return, port 1   2         2        411.6       384.0       station 1 to station 2  89.5       M4 31%, M6 25%, M3 19%
-Update broadcast      1         1        161.6       649.1       source to station 1     93.7       M4 26%, M6 23%, M3 22%, M5 16%
-Beat command          1         1        29.8        626.5       station 1 to sink       14.7       M6 32%, M4 27%
-Save lanes            2         2        307.9       531.1       station 2 to sink       152.3      M4 30%, M6 30%, M3 17%
-Restore data          2         2        286.0       549.1       source to station 1     204.3      M6 34%, M4 28%
-Descriptor in         1         1        83.1        328.3       pins to station 1       36.4       M3 26%, M5 25%, M6 18%, M4 16%
-Descriptor out        1         1        299.8       178.0       station 1 to pins       24.1       M3 26%, M6 25%, M4 19%, M5 19%
-Feedthrough           2         2        151.8       258.7       pins to station 1       14.6       M5 52%, M7 22%, M3 19%
-Tag broadcast         0         none     207.5       570.5       source to sink          7.2        M3 43%, M2 36%, M4 18%
+Read request, port 0  1         1        123.2       678.2       source to station 1     13.0       M4 31%, M6 30%
+Read request, port 1  1         1        187.2       613.0       source to station 1     12.7       M6 32%, M4 30%
+Read return, port 0   2         2        440.6       334.9       station 1 to station 2  84.7       M4 33%, M6 25%, M3 17%
+Read return, port 1   2         2        451.3       334.0       station 1 to station 2  85.6       M4 33%, M6 24%, M3 17%
+Update broadcast      1         1        154.5       638.9       source to station 1     95.1       M4 28%, M3 22%, M6 20%, M5 15%
+Beat command          1         1        29.1        600.6       station 1 to sink       14.3       M4 33%, M6 32%
+Save lanes            2         2        368.4       430.3       station 2 to sink       155.7      M4 33%, M6 30%, M3 15%
+Restore data          2         2        319.0       430.1       station 1 to station 2  194.6      M6 34%, M4 30%
+Descriptor in         1         1        138.2       285.8       pins to station 1       25.2       M3 36%, M5 25%
+Descriptor out        1         1        299.2       178.0       station 1 to pins       20.4       M3 32%, M4 22%, M5 18%, M6 16%
+Feedthrough           2         2        169.9       252.7       pins to station 1       14.9       M5 53%, M7 25%
+Tag broadcast         0         none     226.2       578.9       source to sink          6.1        M3 46%, M2 31%, M4 17%
 ====================  ========  =======  ==========  ==========  ======================  =========  ==============================
 
 Every bus has its planned number of stations, every pair of stages has
 positive slack, and the feedthrough takes its required 2 cycles. The
-beat command is the tightest at 29.8 ps (it missed by 5.1 ps in run 08):
-its merged station in bank 0 drives the bank decode and the SRAM address
-of bank 10 across the strip in one cycle. Keeping the 16 station
+beat command is the tightest at 29.1 ps: its merged station in bank 0,
+placed at x = 212.7 um, drives the bank decode and the SRAM address of
+bank 1 near the west end of the row in one cycle. Keeping the 16 station
 registers apart in synthesis would give it more margin, and it has not
 been done. The slack of the pin-to-register pairs of the descriptor input
 and the feedthrough already includes the 355 ps north port budget.
