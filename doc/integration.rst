@@ -126,13 +126,12 @@ VSS   10      4.108 to 392.908          43.2       As VDD               As VDD
 Each macro is loaded with its Liberty power plus the specification's
 adder, 4.0 mW per ``fakeram_256x64`` and 6.19 mW per
 ``fakeregfile_128x64``. At these loads sign-off's ``power`` and ``ir``
-checks read 111.2 mW at TT for the workload and a drop of 1.42% on VDD
-(9.92 mV) and 1.45% on VSS (10.2 mV) in run 14, the release run of
-release 1.0.1, worst at the
-descriptor memory ``u_queue.g_rf[1]``, against 2.5%. The drop of the
-chip's grid down to these points adds to it. Where the specification's
-2.5% covers both levels, the chip's grid is left 1.08% on VDD and 1.05%
-on VSS. A feed with fewer or more distant points has not been analyzed.
+checks read 111.7 mW at TT for the workload and a drop of 1.42% on VDD
+(9.94 mV) and 1.46% on VSS (10.2 mV), worst at the descriptor memory
+``u_queue.g_rf[1]``, against 2.5%. The drop of the chip's grid down to
+these points adds to it. Where the specification's 2.5% covers both
+levels, the chip's grid is left 1.08% on VDD and 1.04% on VSS. A feed
+with fewer or more distant points has not been analyzed.
 
 4. Clocks
 =========
