@@ -64,11 +64,11 @@ of the model.
 The models carry no derate either. ``make check-views-timing`` times each
 model as the only instance of a top with the block's port budgets and
 compares every port with the flat timing of the final layout at the same
-corner, both without derates. On run 13 the models came within 16.0 ps at
-SS and 11.4 ps at FF of the flat block, inside the check's 20 ps
+corner, both without derates. On run 25 the models came within 15.7 ps at
+SS and 6.8 ps at FF of the flat block, inside the check's 20 ps
 tolerance, which covers the BUFx4 edge and the port nets that the models
 lump into one capacitance per pin. Against the sign-off slack with its 5%
-OCV the models are optimistic by up to 59.2 ps at SS and 37.0 ps at FF, so
+OCV the models are optimistic by up to 55.6 ps at SS and 33.1 ps at FF, so
 the top must time the block's ports with its own OCV margin.
 
 The netlists instantiate ``fakeram_256x64`` and ``fakeregfile_128x64``,
