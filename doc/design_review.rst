@@ -47,7 +47,7 @@ The rows of the first review are listed below.
      - Serious
      - A save frees only saved versions whose count is zero. Others stay
        RETIRED until released.
-     - Bench ``preempt``, run 13 sign-off
+     - Bench ``preempt``, run 26 sign-off
    * - R1-03
      - A descriptor held on ``gd_desc`` at a save trigger is lost or
        replayed, an offer taken during the save leaves a version outside the
@@ -57,14 +57,14 @@ The rows of the first review are listed below.
        the command interfaces. The snapshot waits until every accepted
        request has landed and ``gd_desc`` has drained. A valid on a closed
        interface is an error.
-     - Bench ``preempt``, run 13 sign-off
+     - Bench ``preempt``, run 26 sign-off
    * - R1-04
      - OPEN and RETIRED states are lost across a preemption, so restored
        versions either refuse updates or are never retired.
      - Serious
      - The save reports an open mask and the restore returns each version to
        its saved state.
-     - Bench ``preempt``, run 13 sign-off
+     - Bench ``preempt``, run 26 sign-off
    * - R1-05
      - An AXI error response loses the context, and an error beat is written
        into the store.
@@ -72,14 +72,14 @@ The rows of the first review are listed below.
      - A save frees nothing unless every BRESP is OKAY. A restore with an
        error beat takes the remaining beats, writes nothing more and returns
        to the empty state with the error bit set.
-     - Bench ``errors``, run 13 sign-off
+     - Bench ``errors``, run 26 sign-off
    * - R1-06
      - A core reset in the middle of a W burst leaves the slave expecting the
        rest of the burst, and stale R beats return after the reset.
      - Serious
      - ``rst_n`` also resets the AXI slave. A register port reset alone leaves
        AXI untouched.
-     - Bench ``resets``, run 13 sign-off
+     - Bench ``resets``, run 26 sign-off
    * - R1-07
      - With only buffers between pin and flop, a ready held high takes one
        version or descriptor twice and W moves every other cycle (500 beats
@@ -88,9 +88,9 @@ The rows of the first review are listed below.
      - Outputs leave from two-entry registers whose load enable comes from
        the ready pin. ``m_axi_wready`` sits at the middle of the east edge.
      - Bench ``workload`` (``save_beats_per_kcycle`` 1000) and
-       ``refcount``, run 13 sign-off; run 13 sign-off ``slack`` on the
-       routed layout, +7.8 ps of setup at SS over every path with the
-       ``m_axi_wready`` fanout
+       ``refcount``, run 26 sign-off; run 26 sign-off ``slack`` on the
+       routed layout, +29.9 ps of setup at SS over the 515 paths from
+       ``m_axi_wready``
    * - R1-08
      - An update and a read meet on one bank. The loser is overwritten by the
        next request or dropped.
@@ -98,7 +98,7 @@ The rows of the first review are listed below.
      - A two-entry hold buffer behind each arbitrated input, ready as room in
        it, held requests served first.
      - Bench ``conflicts`` with the case ``late_update_on_busy_bank``, run
-       12 sign-off
+       26 sign-off
    * - R1-09
      - A central 16-to-1 read merge puts 960 wires into the south band at one
        place, and the descriptor buses were not in the track budget.
@@ -106,31 +106,31 @@ The rows of the first review are listed below.
      - One AND-OR return chain per port on each side, registered half-way,
        descriptor pins over the descriptor column, stated layer
        adjustments.
-     - Run 13 route, global-route overflow 0 and 0 router violations after
-       the ECO; congestion map of run 09 (the base layout that run 11
-       repeated) at x = 216 um, x = 327 um and pair 7's channel mouths,
-       overflow 0, busiest the south band's M6 at x = 327 um (94.4%); run
-       13 own check ``make bus-latency``, both read returns at their 2
-       stations with 424.9 and 411.6 ps of slack and the descriptor buses
-       with 83.1 and 299.8 ps (Bus Plan, section 3)
+     - Run 26 route, global-route overflow 0 and 0 router violations after
+       the ECO and its touch-up round; congestion map of run 09 at x = 216
+       um, x = 327 um and pair 7's channel mouths, overflow 0, busiest the
+       south band's M6 at x = 327 um (94.4%); run 26 own check ``make
+       bus-latency``, both read returns at their 2 stations with 440.6 and
+       451.3 ps of slack and the descriptor buses with 138.2 and 299.2 ps
+       (Bus Plan, section 3)
    * - R1-10
      - With M5 alone over the macro row the static drop is about 3.4%.
      - Serious
      - M6 straps at 5.4 um over the macros and M7 at 5.4 um over the strip,
        an M8 and M9 mesh fed at points no more than 50 um apart, a drop
        budget by layer.
-     - Run 14 sign-off ``power`` and ``ir`` with the M9 feed points at the
-       macro loads of the Design Plan, section 7, 111.2 mW at TT and a
-       drop of 1.42% on VDD and 1.45% on VSS (2.5% allowed)
+     - Run 26 sign-off ``power`` and ``ir`` with the M9 feed points at the
+       macro loads of the Design Plan, section 7, 111.7 mW at TT and a
+       drop of 1.42% on VDD and 1.46% on VSS (2.5% allowed)
    * - R1-11
      - A clock gate on the W output register adds 56 to 75 ps and breaks the
        30 ps bound on port register arrival.
      - Serious
      - Port registers are never behind a clock gate and use a D-input
        enable.
-     - Run 13 own check ``make check-port-skew``, worst port register
-       -23.0 ps at SS and -12.4 ps at FF from the clock mean (30 ps
-       allowed); run 13 sign-off ``clocks`` passed (23.2 ps at SS against
+     - Run 26 own check ``make check-port-skew``, worst port register
+       -20.6 ps at SS and +16.8 ps at FF from the clock mean (30 ps
+       allowed); run 26 sign-off ``clocks`` passed (20.8 ps at SS against
        44.45 ps)
    * - R1-12
      - A restore count of 200 at 128 slots wraps the pointer, a tag outside
@@ -139,18 +139,18 @@ The rows of the first review are listed below.
      - Minor
      - Count, FREE numbers and tags are checked, the table resets to the
        identity, an empty image issues no burst.
-     - Bench ``errors`` and ``preempt``, run 13 sign-off
+     - Bench ``errors`` and ``preempt``, run 26 sign-off
    * - R1-13
      - With descriptors always in lanes 4 to 7 a full image is 640 beats.
      - Minor
      - Descriptor words take the lanes that the beat's pairs leave free.
-     - Bench ``workload``, run 13 sign-off (576 beats for 8 versions and
+     - Bench ``workload``, run 26 sign-off (576 beats for 8 versions and
        128 descriptors, as the image formula gives, and image check)
    * - R1-14
      - An image base of 0x1040 makes the first burst cross 4 KB.
      - Minor
      - The address register holds bits 39:12 only.
-     - AXI slave assertions in all 9 bench runs of the run 13 sign-off;
+     - AXI slave assertions in all 9 bench runs of the run 26 sign-off;
        bench ``errors``
    * - R1-15
      - A second trigger during a save is undefined, and bursts with
@@ -158,14 +158,14 @@ The rows of the first review are listed below.
      - Minor
      - A trigger while busy is ignored with a sticky error, and every burst
        uses ID 0.
-     - Bench ``preempt`` and AXI slave assertions, run 13 sign-off
+     - Bench ``preempt`` and AXI slave assertions, run 26 sign-off
    * - R1-16
      - A version retired before its first descriptor is enqueued is freed at
        once, and a retire and an enqueue in one cycle race.
      - Minor
      - Retire only after the last descriptor is accepted, and a descriptor
        accepted on the same edge reaches the tracker first.
-     - Bench ``refcount``, run 13 sign-off; message model, no error
+     - Bench ``refcount``, run 26 sign-off; message model, no error
        (Protocol Models, section 7)
    * - R1-17
      - The offered number changes from 5 to 1 while valid is high.
@@ -173,14 +173,14 @@ The rows of the first review are listed below.
      - The offer is held stable until taken and withdrawn only at a save or
        restore.
      - Bench assertion on ``cp_ver_alloc_id`` in all 9 bench runs of the
-       run 13 sign-off
+       run 26 sign-off
    * - R1-18
      - Descriptors leave during a restore before their versions' pairs have
        arrived.
      - Minor
      - Every ready is low and ``gd_desc`` empty until the last beat is
        written.
-     - Bench ``preempt``, run 13 sign-off
+     - Bench ``preempt``, run 26 sign-off
    * - R1-19
      - 1,250 AXI pins do not fit at two tracks apart on M4 along a 108 um
        edge.
@@ -188,7 +188,7 @@ The rows of the first review are listed below.
      - East pins on M4 and M6.
      - Pins placed by ``flow/pins.tcl`` in the flow; floorplan check
        ``make floorplan-check``, run by ``make ci``, 2,383 pins on their
-       edge, layer and range at commit 5c6b538; run 13 own check
+       edge, layer and range at commit 5c6b538; run 26 own check
        ``make check-pins`` passed
    * - R1-20
      - A macro row at y = 33 um is off the row grid and off the M4 tracks.
@@ -222,7 +222,7 @@ The rows of the second review are listed below.
        descriptor the edge buffer can hold. A retire waits until every
        descriptor accepted on the same or an earlier edge is in the queued
        mask, and the save snapshot waits for the same.
-     - Bench ``refcount`` (case ``retire_behind_full_queue``), run 13
+     - Bench ``refcount`` (case ``retire_behind_full_queue``), run 26
        sign-off; tracker model, counterexample without the fix and no error
        with it (Protocol Models, sections 6.1 and 7)
    * - R2-02
@@ -233,7 +233,7 @@ The rows of the second review are listed below.
      - Serious
      - The read ports' ready falls first, then the save waits until their
        input buffers, hold buffers and pipelines are empty.
-     - Bench ``preempt`` (save under continuous reads), run 13 sign-off
+     - Bench ``preempt`` (save under continuous reads), run 26 sign-off
    * - R2-03
      - A core reset alone leaves downstream holding a descriptor of version
        0. After the reset version 0 is reallocated and accepted downstream,
@@ -245,7 +245,7 @@ The rows of the second review are listed below.
        zero is flagged.
      - Integration Notes, section 5; bench ``resets`` (downstream model
        resets with ``rst_n``) and ``refcount`` (release at count zero), run
-       12 sign-off
+       26 sign-off
    * - R2-04
      - A restored descriptor carries a tag outside the live mask. Read
        literally it is renumbered through an unused entry and drawn with
@@ -254,4 +254,4 @@ The rows of the second review are listed below.
      - Treated like an R error: the remaining beats are taken, restored
        versions return to FREE, the queue is emptied and the error bit is
        set before any descriptor is offered.
-     - Bench ``errors``, run 13 sign-off
+     - Bench ``errors``, run 26 sign-off

@@ -11,8 +11,8 @@ flow's own timer with ideal clocks and placement parasitics until a clock
 tree exists. Area is the standard-cell area without macros, taps or fill.
 Overflow and DRC count need a global and a detailed route (n/r where a
 run did not reach one). Runs 08 to 14 each have a whole
-sign-off run, as does run 24, and ``runs/signoff.csv`` holds the
-figures of run 24's.
+sign-off run, as do runs 24, 25 and 26, and ``runs/signoff.csv`` holds
+the figures of run 26's.
 
 ===================  =============  =========  =========  ========  ========  ===  ==========  ==================
 Run                  Stage          Setup WNS  Setup TNS  Hold WNS  Overflow  DRC  Area (um2)  Record
@@ -55,6 +55,8 @@ r24 mended RTL       tree           +20.8      n/r        +3.5      n/r       n/
 r24 mended RTL       global route   +19.2      0          +10.0     0         n/r  n/r         r24_signoff/README
 r24 mended RTL       base sign-off  -11.9      n/r        -21.9     0         0    n/r         r24_signoff/README
 r24 mended RTL       ECO sign-off   +11.7      n/r        -2.0      0         0    9,437       r24_signoff/README
+r25 touch-up round   sign-off       +29.1      n/r        +10.2     0         0    9,438       r25_touch/README
+r26 make signoff     sign-off       +29.1      n/r        +10.2     0         0    9,438       r26_signoff/README
 ===================  =============  =========  =========  ========  ========  ===  ==========  ==================
 
 Hold is negative at placement because the tree and hold repair come
@@ -96,5 +98,9 @@ the resistance-aware order, before any repair, with the SDC read again
 from a fresh clone at commit 8981f52, with the mended RTL and the
 resistance-aware global routing, and its sign-off failed on one hold
 endpoint at FF and on stale pending rows (``r24_signoff/README``).
+Run 25 is the first touch-up round (``make eco-touch``) on run 24's ECO
+layout, judged by sign-off (``r25_touch/README``). Run 26 is one
+uninterrupted ``make signoff`` from a fresh clone with the touch-up
+round, and its sign-off passed (``r26_signoff/README``).
 Run 05 starts
 from the placement of run 04. Synthesis cell counts are in the r01 record.

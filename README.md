@@ -11,36 +11,32 @@ one flat ASAP7 block at 1.125 GHz (889 ps) with 20 SRAM macros and about
 50,000 cells, built with OpenROAD-flow-scripts and the project's own Tcl
 hooks.
 
-![PSR final layout by unit, run 24](runs/r24_signoff/psr_final.png)
+![PSR final layout by unit, run 26](runs/r26_signoff/psr_final.png)
 
-*Final layout of run 24 (the current commit's, not signed off), 423.36 x
-105.84 um, cells colored by unit, with the 16 state banks and 4
+*Final layout of run 26, the signed-off layout of the current commit,
+423.36 x 105.84 um, cells colored by unit, with the 16 state banks and 4
 descriptor memories on the macro row and the AXI4 master at the east
 edge. Drawn by `make picture`. The layout of release 1.0.1 is
 `runs/psr_final.png`.*
 
 ## Status
 
-The current commit is not signed off. Its layout is that of run 24, one
-uninterrupted `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of
-commit 8981f52 with an empty `build/`. That commit holds the three RTL
-mends of section RTL freeze and the flow of section Flow work since
-release 1.0.1, and the current commit changes only documents, records and
-`signoff/pending`. Sign-off of run 24's layout passed 26 checks and
-failed two: `slack`, on one hold endpoint at FF (-2.0 ps, a scan hop in
-the store), and `electrical`, only because the pending rows of that commit
-still named slew misses that the layout no longer has. With the
-pending rows of the current commit, sign-off of the same layout ended
-**SIGNOFF OPEN**, with 28 checks passed and `slack` and `goals` open on
-that hold endpoint and on the goals of +20 ps setup and +8 ps hold. The
-own checks passed, eight of eight.
-The record is `runs/r24_signoff`.
+The current commit is signed off: **SIGNOFF PASS** on the layout of run
+26, one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from a fresh
+clone with an empty `build/`, and the own checks passed, eight of eight.
+The record is `runs/r26_signoff`. Run 26 holds the three RTL mends of
+section RTL freeze and the flow of section Flow work since release
+1.0.1, whose last step is the touch-up round after the ECO (`make
+eco-touch`). The goals of `signoff/psr.toml` are met (setup +29.1 ps at
+SS, hold at least +10.2 ps at every corner, clock pin slew 38.2 ps at
+TT), and `signoff/pending` is empty.
 
-Release 1.0.1, commit d488d84, is the last signed-off release (run 14,
+Release 1.0.1, commit d488d84, is the last release (run 14,
 SIGNOFF PASS, record in `runs/r14_signoff`), and it stays buildable from
-its commit. The integration notes and the bus plan still give the figures
-of its layout (run 13), while the committed abstract `views/psr.lef` is
-equal to the one that run 24 built.
+its commit. The integration notes and the bus plan give the figures of
+run 25's layout, which is run 26's (section Flow work since release
+1.0.1), and the committed abstract `views/psr.lef` is equal to the one
+that run 26 built.
 
 The sign-off command's own notes say what its checks leave out, listed in
 the run's record: ASAP7 has no LVS deck (the GDS is traced to the cells'
@@ -48,29 +44,29 @@ pins), the DRC deck runs on 95 of 473 windows per draw, some
 RTL-to-netlist compare points rest on random simulation, and macro timing
 and power are estimates.
 
-The targets of the PSR Design Plan against what run 24 and run 14
+The targets of the PSR Design Plan against what run 26 and run 14
 measured are listed below.
 
-| Target | Required | Run 24 (current) | Run 14 (release 1.0.1) |
+| Target | Required | Run 26 (current) | Run 14 (release 1.0.1) |
 |---|---|---|---|
-| Core clock at SS with OCV | 889 ps, slack >= 0 | +11.7 ps setup at SS | +7.8 ps |
-| Hold at every corner | slack >= 0 | **-2.0 ps at FF** (one endpoint), +9.2 ps at TT, +8.9 ps at SS | +3.3 ps at FF, +9.7 ps at TT, +10.4 ps at SS |
+| Core clock at SS with OCV | 889 ps, slack >= 0 | +29.1 ps setup at SS | +7.8 ps |
+| Hold at every corner | slack >= 0 | +10.2 ps at FF, +14.3 ps at TT, +12.1 ps at SS | +3.3 ps at FF, +9.7 ps at TT, +10.4 ps at SS |
 | Static IR drop | <= 2.5% per rail | 1.42% VDD, 1.46% VSS (9.94 and 10.2 mV at `u_queue.g_rf[1]`) | 1.42%, 1.45% |
 | Save throughput | >= 1000 beats per kcycle | 1000 (bench `workload`) | 1000 |
 | Restore throughput | >= 1000 beats per kcycle | 1000 (bench `workload`) | 1000 |
 | State read latency, farthest bank | <= 6 cycles | 5 (bench `workload`) | 5 |
 | Feedthrough latency | exactly 2 cycles | 2 (bench `workload`) | 2 |
 | Die area | <= 44,808.5 um2 | 44,808 um2 (423.36 x 105.84 um) | the same |
-| Cells | about 50,000 | 43,020 synthesized, 57,103 in the final layout | 47,911, 62,854 |
+| Cells | about 50,000 | 43,020 synthesized, 57,134 in the final layout | 47,911, 62,854 |
 | SRAM macros | 20 | 16 + 4 | the same |
-| SLVT share | <= 32% | 5.1% of the final cells | 4.2% |
+| SLVT share | <= 32% | 5.2% of the final cells | 4.2% |
 | Starting utilization | 46% at RTL freeze | 45.9% of the core at the floorplan | the same |
-| Port registers | within 30 ps of the mean at SS and FF | -20.5 ps at SS, +16.8 ps at FF | -23.0 ps at SS, -12.4 ps at FF |
+| Port registers | within 30 ps of the mean at SS and FF | -20.6 ps at SS, +16.8 ps at FF | -23.0 ps at SS, -12.4 ps at FF |
 | Power at TT, workload | reported | 111.7 mW, 88.7 mW of it in the macros | 111.2 mW |
 | Bench coverage | 90% lines and branches | 99.8% lines, 99.8% branches | 99.8%, 99.8% |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20; the survivors proved equivalent (`make mutant-proofs`) | the same |
 
-The run 24 figures are sign-off's, but for the SLVT share and the port
+The run 26 figures are sign-off's, but for the SLVT share and the port
 registers, which are the own checks' (`make check-cells`, `make
 check-port-skew`). The static drop and the power are analyzed with each
 macro at its Liberty power plus the specification's adder: 4.0 mW per
@@ -81,16 +77,16 @@ specification's 2.5 mW and which is therefore analyzed at the higher load
 
 ## Thinnest margins
 
-The thinnest margins of run 24's final layout are listed below.
+The thinnest margins of run 26's final layout are listed below.
 
 | Margin | Figure | Where |
 |---|---|---|
-| Hold at FF | -2.0 ps | The scan hop from `u_store.upd_cand_waiting` to the scan input of `u_store.g_order_upd[1].g_order_rd[2].upd_waits`, whose capture leaf reads 47.3 ps where the launch leaf reads 21.4 ps |
-| Hold at SS | +8.9 ps | `u_pack.capture_last_q` to `u_pack.g_entry[3].entry_q[512]` |
-| Setup at SS | +11.7 ps | `m_axi_wready` to `u_axi.m_axi_wdata[266]`, an input counted from the mean clock arrival |
+| Hold at FF | +10.2 ps | The scan hop from `u_store.u_port[1].count[0]` to the scan input of `u_store.u_port[1].fresh` |
+| Hold at SS | +12.1 ps | The read data of bank 14's SRAM to `u_store.g_bank[14].u_bank.capture_data[0]` |
+| Setup at SS | +29.1 ps | `u_store.g_bank[0].u_bank.beat_index_q[4]` to the address of bank 1's SRAM |
 | Clock pin slew at TT | 38.2 of 60 ps | Sign-off `clocks` |
 | Data slew at SS | 269.5 of 300 ps | `u_store.g_bank[14].u_bank.write_data[7]` scan input, sign-off `electrical` |
-| Port registers at SS | -20.5 of 30 ps | `make check-port-skew` |
+| Port registers at SS | -20.6 of 30 ps | `make check-port-skew` |
 
 ## Flow work since release 1.0.1
 
@@ -112,26 +108,24 @@ are listed below.
 | Release attempts | Run 20 was stopped in global routing, where the stage's hold repair at a 20 ps margin did not converge, and run 21 stopped on EST-0104 after the scan enable tree. Run 22, from commit 375b57f, failed in the global route stage on EST-0005 after its incremental routes ended over capacity, and that stage's hold repair had not converged at 10 ps either. The stage now skips its antenna repair, which never inserted anything on this platform. | `runs/r20_stopped`, `runs/r22_attempt` |
 | Clock detours in global routing | The congestion passes of global routing detoured the clock nets above the leaves, up to 5.5 times their half-perimeter: the gated root of `u_unpack.restore_data` took 344 um for 105 um and its stage 131 ps, which made the gated branches late and left the hold repair stuck. Global routing now runs in the resistance-aware order, which routes clock nets first (`ENABLE_RESISTANCE_AWARE`): that root took 127 um, and the stage's first reading moved from hold -116.0 ps and setup -171.4 ps to -3.0 and -8.3 ps. | `runs/r23_grt_clock` |
 | Whole flow | Run 24 took the mended RTL and the new global routing through the flow: the global route stage took 15 min 26 s (run 22: 1 h 43 min, failed), its repair ended at setup +19.2 ps and hold +10.0 ps with 296 hold buffers, and detailed routing ended with 0 violations. The routed block before the ECO had no data pin over 300 ps, clock pin slew 32.3 ps at TT, setup -11.9 ps at SS on `m_axi_wready` inputs and hold -21.9 ps at SS. After the ECO: setup +11.7 ps at SS, hold -2.0 ps at FF on one endpoint, 5,877 hold buffers in all against run 13's 7,534. | `runs/r24_signoff` |
+| Touch-up round | The ECO times the nets that it makes with the placement estimate, and its own routing moved the slack around them: on run 24's layout it read hold +11.6 ps at FF before its routing and -2.0 ps after. `make eco-touch` reads the extraction of the ECO's finished layout, gives the SLVT flavour of their own master to combinational cells on setup paths below +25 ps at SS, and puts one delay cell ahead of each hold endpoint below +10 ps, then routes only the changed nets. On run 24's layout it swapped 80 cells, inserted 31 delay cells, routed 270 nets (0.46%) again in 17 minutes with 0 violations, and sign-off read setup +29.1 ps at SS and hold +10.2 ps at FF. | `runs/r25_touch` |
+| Whole flow | Run 26 is the flow with the touch-up round from a fresh clone. Its stages repeated runs 24 and 25 (the final DEFs of `base` and `base_eco_touch` are byte-identical to theirs), and its sign-off passed with every goal met. | `runs/r26_signoff` |
 
 The goals stand in `signoff/psr.toml` (setup slack at least +20 ps, hold
-slack at least +8 ps, clock pin slew at most 55 ps at TT), and the misses
-are listed in `signoff/pending`. What is still to be done:
+slack at least +8 ps, clock pin slew at most 55 ps at TT). What is still
+open:
 
-- Hold at FF misses by 2.0 ps on one scan hop of run 24's layout, which
-  the ECO read at +11.6 ps before its routing. The ECO has one round, so
-  nothing repairs what its own routing moves. A repair of the routed
-  database after the ECO's routing is the next step.
-- The routed block before the ECO does not pass `slack` by itself (setup
-  -11.9 ps on `m_axi_wready` inputs, hold -21.9 ps at SS), so the ECO
-  still does the closing. It changed 3.77% of the nets and added 1,103
-  hold buffers in run 24.
+- The routed block before the ECO does not pass `slack` by itself (run
+  24: setup -11.9 ps on `m_axi_wready` inputs, hold -21.9 ps at SS), so
+  the ECO and its touch-up round still do the closing. The ECO changed
+  3.77% of the nets and added 1,103 hold buffers in run 24.
 - The ECO's router stopped three times on DRT-1231 at scan enable pins of
-  pack entry registers that the ECO had not changed; one site of padding
-  around the new cells did not prevent it, and the cause is not known.
-- Setup at SS is +11.7 ps against the goal of +20 ps, on input paths
-  counted from the mean clock arrival.
-- The integration notes and the bus plan give run 13's figures, not run
-  24's.
+  pack entry registers that the ECO had not changed (runs 24 and 26). One
+  site of padding around the new cells did not prevent it, and the cause
+  is not known. The touch-up round's router did not stop.
+- The touch-up round has one pass. It does not read its own routed result
+  again, so a new net that routing makes slower than its estimate is seen
+  only by sign-off.
 
 ## Release 1.0.1
 
@@ -243,7 +237,7 @@ bench case.
 and compares each with `signoff/pending`. Each has a `-bad` target that
 is seen to fail.
 
-| Check | Target | Run 24 | Run 14 |
+| Check | Target | Run 26 | Run 14 |
 |---|---|---|---|
 | Scan shift through all 16 chains of the final netlist | `scan-sim` | PASS | PASS |
 | No control output unknown after reset (four-state Icarus) | `check-xprop` | PASS | PASS |
@@ -256,7 +250,7 @@ is seen to fail.
 
 The SDC sets no clock-path transition limit, so no own clock-slew script
 exists; sign-off's `clocks` check holds clock pins to 60 ps at TT, and
-runs 24 and 14 passed it (38.2 and 59.1 ps).
+runs 26 and 14 passed it (38.2 and 59.1 ps).
 
 ## Tools
 
@@ -282,7 +276,8 @@ The project needs these installed tools:
 | `make report-place` | Placed timing, cell count, Vt share and utilization |
 | `make final` | The flow through fill and GDS in variant `base` |
 | `make eco` | On the routed block of variant `base`: a pad on early port-register ribs, useful skew for failing launch registers, slew, setup and hold repair and scan output buffers; then a detailed route of only the nets whose pins changed, the wire-end pass (`flow/wire_ends.tcl`), fill and GDS in variant `base_eco` |
-| `make views` | The hand-off views of `base_eco` in `build/views`: GDS, abstract LEF, netlists, SPEF, SDC, and Liberty at SS and FF |
+| `make eco-touch` | On the ECO's routed layout: the SLVT flavour on cells of setup paths below +25 ps at SS and a delay cell ahead of each hold endpoint below +10 ps, read on the extraction of the finished ECO layout; then a detailed route of only the changed nets, the wire-end pass, fill and GDS in variant `base_eco_touch` |
+| `make views` | The hand-off views of `base_eco_touch` in `build/views`: GDS, abstract LEF, netlists, SPEF, SDC, and Liberty at SS and FF |
 | `make checks` | The own checks against `signoff/pending` |
 | `make clock-insertion` | Insertion delay of `clk` and `clk_csr` to every sink at SS and FF on the final layout |
 | `make cell-breakdown` | The final layout's cells by kind and stage, against the synthesized netlist |
@@ -291,7 +286,7 @@ The project needs these installed tools:
 | `make pack-equiv`, `make pack-equiv-bad` | Proof that the pack unit equals its release 1.0.1 RTL at every output, and the same proof on a broken copy, which must fail (outside CI) |
 | `make -f scripts/correlate.mk correlate-table` | The flow's timing at global route and after routing against sign-off's, endpoint by endpoint (Run 15 record) |
 | `make picture` | The placement picture of the final layout by unit |
-| `make signoff` | Everything from a clean checkout to GDS, the ECO, the views, `signoff run` on `base_eco` and the own checks |
+| `make signoff` | Everything from a clean checkout to GDS, the ECO and its touch-up round, the views, `signoff run` on `base_eco_touch` and the own checks |
 
 `build/` holds every generated file and is never committed.
 
