@@ -1,6 +1,6 @@
-=====================================================
+==================================================
 Run 25: touch-up round on the ECO layout of run 24
-=====================================================
+==================================================
 
 1. What ran
 ===========

@@ -1,6 +1,6 @@
-========================================================
+==========================================================
 Run 26: the whole flow with the touch-up round, signed off
-========================================================
+==========================================================
 
 1. What ran
 ===========
@@ -23,7 +23,7 @@ Detailed route                   23:44-00:26  41 min 49 s, 0 violations
 Finish of ``base``               00:26-00:32  GDS and final report
 ECO (``base_eco``) and finish    00:32-01:44  one round, three router starts
 Touch-up (``base_eco_touch``)    01:44-02:14  one round, no router stop
-Views, sign-off, own checks      02:14-@END@  @VERDICTS@
+Views, sign-off, own checks      02:14-03:11  SIGNOFF PASS, own checks PASS
 ===============================  ===========  =============================================
 
 2. Flow stages
