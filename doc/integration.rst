@@ -213,8 +213,9 @@ Reset           Minimum low time         Clears                                 
 ==============  =======================  ======================================  ==================================
 ``rst_n``       4 cycles of ``clk``      Versions, counts and queue, the core    SRAM contents, the ``cmdb``
                 (3.56 ns)                registers and a save or restore in      feedthrough, a register port
-                                         progress. The AXI4, read, ``gd_desc``   transfer (performed after the
-                                         and ``gd_rel`` ports go idle.           reset)
+                                         progress. The AXI4, read, ``gd_desc``   transfer that the core has not
+                                         and ``gd_rel`` ports go idle.           yet performed (performed after
+                                                                                 the reset)
 ``rst_csr_n``   4 cycles of ``clk_csr``  The register port front end, a          The core and the AXI4 master
                 (16 ns)                  transfer in flight (``csr_ack`` low)
 Both, at        Low together for 4       Everything above                        SRAM contents, the ``cmdb``

@@ -492,15 +492,16 @@ Versions, counts, queue         All FREE, zero, empty                      Uncha
 Save or restore in progress     Abandoned, engine idle                     Continues to its end
 AXI4 master                     Channels idle (the slave resets with it)   Untouched
 Registers (core domain)         Reset values                               Unchanged
-Register port transfer          Held; performed after the reset ends       Abandoned, csr_ack low
+Register port transfer          Held and performed after the reset ends,   Abandoned, csr_ack low
+                                unless the core performed it before
 Read ports, gd_desc, gd_rel     Idle, ready low                            Unchanged
 cmdb feedthrough                Runs on (no reset)                         Unchanged
 ==============================  =========================================  =======================================
 
 A register transfer that the core performed before its reset is
-acknowledged after the reset ends, and the reset clears what it wrote. A
-register transfer that is cut by ``rst_csr_n`` may or may not have taken
-effect. At power-up both resets must be low together for at least 4
+acknowledged during or after the reset, and the reset clears what it
+wrote. A register transfer that is cut by ``rst_csr_n`` may or may not
+have taken effect. At power-up both resets must be low together for at least 4
 cycles of the slower clock, because the core samples the register port's
 request as soon as it leaves reset. After either reset the first transfer can start on the first edge
 at which the domain is out of reset.
