@@ -32,6 +32,8 @@ The checks below run in every run:
   the 2-cycle rule, and 1 edge for the monitor), with only the visible
   offer reading as offered,
 * every ready and the offer low during saves and restores,
+* AXI AW and W valid only during a save, and AR valid only during a
+  restore,
 * the image contents and the burst list against the model,
 * ``cmdb_out`` equal to ``cmdb_in`` two edges earlier,
 * the register port's acknowledge protocol.
@@ -59,7 +61,7 @@ PSR Design Review Table.
      - 4
      - R1-08
    * - resets
-     - Each reset alone in traffic, in a save and in a restore, minimum-length resets alone and together at every cycle of a register transfer, power-up, the test-mode bypass, a core reset of 4 to 6 cycles at every core cycle of a held register read followed by another transfer or an idle gap
+     - Each reset alone in traffic, in a save and in a restore, a core reset while a save streams at the full rate, minimum-length resets alone and together at every cycle of a register transfer, power-up and the register values after it, the test-mode bypass, a core reset of 4 to 6 cycles at every core cycle of a held register read followed by another transfer or an idle gap
      - 2.1, 7
      - R1-06, R2-03
    * - preempt
@@ -276,6 +278,46 @@ ordering table. On the patched copy the read returns the new data and the
 run fails. On the RTL the run passes, and ``signoff run --only
 lock,design,bench`` passed with the case in place. No proof for the free
 window was made, because the mutant is visible outside it.
+
+5.3 Faults outside the draw
+---------------------------
+
+The two one-line faults below lie outside the mutant draw of sign-off.
+Each passed every run of the bench at commit 488aec5, and each is now
+caught by the bench case named below. ``make fault-bench`` (outside CI)
+applies each patch of ``formal/faults`` to a copy of the RTL under
+``build/faults``, runs ``resets`` on it and requires a failure in that
+case. ``make fault-bench-bad`` sends a patch that changes only a comment
+through the same steps, and it fails as it must, because the bench
+passes on that copy.
+
+``psr_pack.sv`` line 86, ``capture_valid_q`` loses its reset
+  A core reset that acts while a save streams leaves the capture valid
+  high through the reset. On the first edge after the reset a stale beat
+  enters the W buffer and leaves on W with no save running. The earlier
+  case of a core reset in a save holds W ready on 40% of the cycles, and
+  with its seed the fault did not show. No monitor checked W valid
+  outside a save. The port monitor now fails on W valid outside a save,
+  as it did on AW and AR. The case ``core_reset_in_full_rate_save`` of
+  run ``resets`` applies a core reset while a save streams with W ready
+  on every cycle. It requires W valid on the fourth edge after the reset
+  pin falls, the edge at which the reset acts (Interface Specification,
+  section 7.2). It then requires the first accesses after the reset,
+  SAVE_RESULT at 0, and a clean save of a new context, whose image and
+  bursts are compared. On the fault the case fails with W valid outside a
+  save, and the clean save then reports a WLAST out of place.
+
+``psr_seq.sv`` line 545, ``save_result`` resets to all ones
+  The bench read SAVE_RESULT only after a save that ended without an
+  error, and the reference model held the register unknown until then.
+  The model now holds it at 0 after every core reset (Interface
+  Specification, section 6.2), and every state check reads it. The case
+  ``register_reset_values`` of run ``resets`` reads IMAGE_BASE,
+  RESTORE_ARGS, SAVE_RESULT and RENUMBER after power-up. On the fault
+  that case fails, and state checks fail in five more runs (``workload``,
+  ``conflicts``, ``errors``, ``refcount`` and ``random`` with seed 1).
+  In ``preempt`` and ``random`` with seeds 2 and 3 a save ends before the
+  first state check, so those runs pass on it.
 
 6. Weaknesses
 =============

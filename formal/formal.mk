@@ -19,6 +19,22 @@ mutant-proofs-bad:
 	set -o pipefail; formal/mutant_proofs.sh bad 2>&1 | tee build/formal/mutant-proofs-bad.log
 
 # ----------------------------------------------------------------------------
+# One-line faults outside the sign-off draw
+# ----------------------------------------------------------------------------
+
+.PHONY: fault-bench fault-bench-bad
+
+# Each fault of formal/faults must fail its bench case (a few minutes)
+fault-bench:
+	mkdir -p build/faults
+	set -o pipefail; formal/fault_bench.sh 2>&1 | tee build/faults/fault-bench.log
+
+# Must fail: a patch that changes only a comment, on which the bench passes
+fault-bench-bad:
+	mkdir -p build/faults
+	set -o pipefail; formal/fault_bench.sh bad 2>&1 | tee build/faults/fault-bench-bad.log
+
+# ----------------------------------------------------------------------------
 # Pack unit against its frozen RTL
 # ----------------------------------------------------------------------------
 

@@ -283,6 +283,7 @@ The project needs these installed tools:
 | `make cell-breakdown` | The final layout's cells by kind and stage, against the synthesized netlist |
 | `make drc-seeds`, `make drc-windows` | Eight more DRC draws (seeds 1 to 8) on the final layout, and the windows that all draws covered |
 | `make mutant-proofs` | Formal proofs for the surviving mutants (outside CI) |
+| `make fault-bench`, `make fault-bench-bad` | The one-line faults of `formal/faults` on copies of the RTL, each of which must fail its bench case in run `resets` (Verification Plan, section 5.3), and a comment-only patch through the same steps, which must fail (outside CI) |
 | `make pack-equiv`, `make pack-equiv-bad` | Proof that the pack unit equals its release 1.0.1 RTL at every output, and the same proof on a broken copy, which must fail (outside CI) |
 | `make -f scripts/correlate.mk correlate-table` | The flow's timing at global route and after routing against sign-off's, endpoint by endpoint (Run 15 record) |
 | `make picture` | The placement picture of the final layout by unit |
