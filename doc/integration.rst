@@ -126,7 +126,8 @@ VSS   10      4.108 to 392.908          43.2       As VDD               As VDD
 Each macro is loaded with its Liberty power plus the specification's
 adder, 4.0 mW per ``fakeram_256x64`` and 6.19 mW per
 ``fakeregfile_128x64``. At these loads sign-off's ``power`` and ``ir``
-checks read 111.7 mW at TT for the workload and a drop of 1.42% on VDD
+checks read 111.7 mW at TT for the workload (111.6 mW in run 27, whose
+bench differs) and a drop of 1.42% on VDD
 (9.94 mV) and 1.46% on VSS (10.2 mV), worst at the descriptor memory
 ``u_queue.g_rf[1]``, against 2.5%. The drop of the chip's grid down to
 these points adds to it. Where the specification's 2.5% covers both

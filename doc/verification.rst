@@ -305,7 +305,11 @@ passes on that copy.
   section 7.2). It then requires the first accesses after the reset,
   SAVE_RESULT at 0, and a clean save of a new context, whose image and
   bursts are compared. On the fault the case fails with W valid outside a
-  save, and the clean save then reports a WLAST out of place.
+  save, and the clean save then reports a WLAST out of place. The case's
+  own check that the save was streaming (at least 8 W beats before the
+  reset, W valid on the edge at which it acts) was seen to fail on two
+  edited copies of the bench: with W ready held low, and with the reset
+  moved after the end of the save.
 
 ``psr_seq.sv`` line 545, ``save_result`` resets to all ones
   The bench read SAVE_RESULT only after a save that ended without an

@@ -11,8 +11,8 @@ flow's own timer with ideal clocks and placement parasitics until a clock
 tree exists. Area is the standard-cell area without macros, taps or fill.
 Overflow and DRC count need a global and a detailed route (n/r where a
 run did not reach one). Runs 08 to 14 each have a whole
-sign-off run, as do runs 24, 25 and 26, and ``runs/signoff.csv`` holds
-the figures of run 26's.
+sign-off run, as do runs 24 to 27, and ``runs/signoff.csv`` holds
+the figures of run 27's.
 
 ===================  =============  =========  =========  ========  ========  ===  ==========  ==================
 Run                  Stage          Setup WNS  Setup TNS  Hold WNS  Overflow  DRC  Area (um2)  Record
@@ -57,6 +57,7 @@ r24 mended RTL       base sign-off  -11.9      n/r        -21.9     0         0 
 r24 mended RTL       ECO sign-off   +11.7      n/r        -2.0      0         0    9,437       r24_signoff/README
 r25 touch-up round   sign-off       +29.1      n/r        +10.2     0         0    9,438       r25_touch/README
 r26 make signoff     sign-off       +29.1      n/r        +10.2     0         0    9,438       r26_signoff/README
+r27 extended bench   sign-off       +29.1      n/r        +10.2     0         0    9,438       r27_signoff/README
 ===================  =============  =========  =========  ========  ========  ===  ==========  ==================
 
 Hold is negative at placement because the tree and hold repair come
@@ -101,6 +102,8 @@ endpoint at FF and on stale pending rows (``r24_signoff/README``).
 Run 25 is the first touch-up round (``make eco-touch``) on run 24's ECO
 layout, judged by sign-off (``r25_touch/README``). Run 26 is one
 uninterrupted ``make signoff`` from a fresh clone with the touch-up
-round, and its sign-off passed (``r26_signoff/README``).
+round, and its sign-off passed (``r26_signoff/README``). Run 27 repeats
+it at commit b77ba96, whose bench has two more cases, and its sign-off
+passed with run 26's figures but the power (``r27_signoff/README``).
 Run 05 starts
 from the placement of run 04. Synthesis cell counts are in the r01 record.

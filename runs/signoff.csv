@@ -11,7 +11,7 @@ psr,exceptions,12
 psr,hold_slack_ns,0.010192
 psr,max_delays_ns,13.889
 psr,period_ns,0.889
-psr,power_mw,111.741
+psr,power_mw,111.601
 psr,setup_slack_ns,0.02906
 psr,synth_cells,43020
 psr,timed_endpoints,60624

@@ -22,9 +22,16 @@ edge. Drawn by `make picture`. The layout of release 1.0.1 is
 ## Status
 
 The current commit is signed off: **SIGNOFF PASS** on the layout of run
-26, one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from a fresh
-clone with an empty `build/`, and the own checks passed, eight of eight.
-The record is `runs/r26_signoff`. Run 26 holds the three RTL mends of
+27, one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from a fresh
+clone of commit b77ba96 with an empty `build/`, whose `signoff run` was
+repeated on the same build in the working tree so that `lock` compared
+the limits (29 checks), and the own checks passed, eight of eight. The
+record is `runs/r27_signoff`. Run 27 repeats run 26 (`runs/r26_signoff`)
+with the bench extended by two cases and a port monitor check (PSR
+Verification Plan and Status, section 5.3). Its ECO and touch-up lines
+and its placement picture equal run 26's, and every sign-off figure
+equals run 26's but the power at TT, 111.6 mW against 111.7 mW, whose
+activity comes from the changed bench. Run 26 holds the three RTL mends of
 section RTL freeze and the flow of section Flow work since release
 1.0.1, whose last step is the touch-up round after the ECO (`make
 eco-touch`). The goals of `signoff/psr.toml` are met (setup +29.1 ps at
@@ -47,7 +54,7 @@ and power are estimates.
 The targets of the PSR Design Plan against what run 26 and run 14
 measured are listed below.
 
-| Target | Required | Run 26 (current) | Run 14 (release 1.0.1) |
+| Target | Required | Runs 26 and 27 (current) | Run 14 (release 1.0.1) |
 |---|---|---|---|
 | Core clock at SS with OCV | 889 ps, slack >= 0 | +29.1 ps setup at SS | +7.8 ps |
 | Hold at every corner | slack >= 0 | +10.2 ps at FF, +14.3 ps at TT, +12.1 ps at SS | +3.3 ps at FF, +9.7 ps at TT, +10.4 ps at SS |
@@ -62,7 +69,7 @@ measured are listed below.
 | SLVT share | <= 32% | 5.2% of the final cells | 4.2% |
 | Starting utilization | 46% at RTL freeze | 45.9% of the core at the floorplan | the same |
 | Port registers | within 30 ps of the mean at SS and FF | -20.6 ps at SS, +16.8 ps at FF | -23.0 ps at SS, -12.4 ps at FF |
-| Power at TT, workload | reported | 111.7 mW, 88.7 mW of it in the macros | 111.2 mW |
+| Power at TT, workload | reported | 111.7 mW in run 26 and 111.6 mW in run 27, 88.7 mW of it in the macros | 111.2 mW |
 | Bench coverage | 90% lines and branches | 99.8% lines, 99.8% branches | 99.8%, 99.8% |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20; the survivors proved equivalent (`make mutant-proofs`) | the same |
 
